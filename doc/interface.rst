@@ -1,0 +1,561 @@
+Raiatea-LPM interface
+=====================
+
+Raiatea-LPM returns the next-hop record of the longest matching IPv6 route for a
+lookup key. Lookups arrive on the west edge and results leave on the east edge,
+both in the core clock domain. Routes, defaults and next-hop records are written
+through an APB register port on the north edge, in the register clock domain.
+This page specifies everything that can be observed at the ports. The
+implementation is described in the plan.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, asynchronous, active low
+   * - ``lk_valid``
+     - in
+     - 1
+     - Lookup request valid
+   * - ``lk_key``
+     - in
+     - 76
+     - Lookup key: ``[75:64]`` VRF, ``[63:0]`` IPv6 address bits 127:64
+   * - ``lk_tag``
+     - in
+     - 16
+     - Request tag, returned with the result
+   * - ``lk_ready``
+     - out
+     - 1
+     - Lookup request accepted when high together with ``lk_valid``
+   * - ``rs_valid``
+     - out
+     - 1
+     - Result valid, one cycle per accepted lookup
+   * - ``rs_tag``
+     - out
+     - 16
+     - Tag of the lookup
+   * - ``rs_hit``
+     - out
+     - 1
+     - A route or a VRF default was found
+   * - ``rs_nexthop``
+     - out
+     - 32
+     - Next-hop record, zero when ``rs_hit`` is low
+   * - ``rs_error``
+     - out
+     - 1
+     - An uncorrectable error may have changed this result
+   * - ``reg_clk``
+     - in
+     - 1
+     - Register port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - Register port reset, asynchronous, active low
+   * - ``reg_psel``, ``reg_penable``, ``reg_pwrite``
+     - in
+     - 1
+     - APB control
+   * - ``reg_paddr``
+     - in
+     - 12
+     - APB byte address; bits 1:0 are ignored
+   * - ``reg_pwdata``
+     - in
+     - 32
+     - APB write data
+   * - ``reg_prdata``
+     - out
+     - 32
+     - APB read data
+   * - ``reg_pready``
+     - out
+     - 1
+     - APB ready
+   * - ``reg_pslverr``
+     - out
+     - 1
+     - APB error response
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, low in functional operation
+   * - ``scan_in``
+     - in
+     - 10
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     - Scan chain outputs, not specified in functional operation
+
+Routes and tables
+-----------------
+
+Software expands every route of /64 or shorter to one of four class lengths.
+Class ``c`` (0 to 3) has a configured length ``L(c)`` from 0 to 64. Its masked
+key keeps the VRF and the upper ``L(c)`` address bits of the key, and clears the
+other address bits:
+
+* ``masked[75:64] = key[75:64]``
+* ``masked[63-j] = key[63-j]`` for ``j < L(c)``, otherwise 0
+
+After a core reset the lengths are 64, 48, 32 and 16 for classes 0 to 3.
+Software must delete every entry of a class before it changes that class's
+length, because entries are stored under their masked key and hash. Two
+classes may have the same length.
+
+Each class holds ``WAYS * 256 * 2`` table entries (2,048 at ``WAYS = 4``)
+plus a stash of four entries. An entry holds a masked key and a 12-bit
+next-hop index. The next-hop table holds 4,096 records of 32 bits, addressed by
+the index. The default table holds one entry per VRF (4,096 entries), each a
+valid bit and a 12-bit next-hop index.
+
+After every core reset all tables are cleared: no entry, no valid default, and
+every next-hop record is zero.
+
+Lookups
+-------
+
+A lookup is accepted at a rising edge of ``core_clk`` at which ``lk_valid`` and
+``lk_ready`` are both high. Its result is driven exactly 12 cycles later: if the
+lookup is accepted at edge ``E``, ``rs_valid`` is high in the cycle that
+follows edge ``E + 12``, together with ``rs_tag``, ``rs_hit``,
+``rs_nexthop`` and ``rs_error``. Results come in acceptance order and cannot be
+held back. ``rs_valid`` is high for exactly one cycle per accepted lookup.
+
+``lk_ready`` is low in one cycle of every eight, the update slot, and also
+while the core is in reset or the tables are being initialised. It does not
+depend on ``lk_valid``, on the register port or on the register clock domain.
+Under a sustained load the block accepts exactly seven lookups every eight
+cycles, 875 million per second at 1.0 GHz.
+
+The result is chosen as follows:
+
+1. Each class searches for its masked key among its valid entries.
+2. If one or more classes hit, the hit of the class with the largest length
+   is chosen. Among classes of equal length the lowest class number wins.
+3. If no class hits and the default entry of VRF ``key[75:64]`` is valid, its
+   index is chosen.
+4. If neither exists, ``rs_hit`` is low and ``rs_nexthop`` is zero.
+5. Otherwise ``rs_hit`` is high and ``rs_nexthop`` is the record at the chosen
+   index, after correction.
+
+``rs_error`` is high when the record read had an uncorrectable error (the
+uncorrected data bits are then returned), or when a class that would have won
+over the chosen result had an uncorrectable error in one of the entries read
+for this key. With a class hit, such a class is one of a larger length, or of
+an equal length and a lower class number. With no class hit, every class
+counts. A correctable single-bit error is corrected silently.
+
+Every write to a table takes effect between two lookups. A lookup sees every
+write made in an update slot that came before its own acceptance cycle, and no
+write made in a later slot. This holds for class entries, the stash, the
+default table and the next-hop table alike.
+
+Register port
+-------------
+
+The register port is an APB slave with no wait states. ``reg_pready`` is high
+in every access phase, except while the register domain is in reset, when it is
+low and no transfer completes. Accesses other than those listed in the table
+complete with ``reg_pslverr`` high, return zero and change nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - Offset
+     - Name
+     - Access
+     - Description
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x4C504D01
+   * - 0x004
+     - ``STATUS``
+     - R
+     - ``[0]`` core ready, ``[1]`` flush busy, ``[2]`` command FIFO cannot
+       take a command, ``[3]`` response FIFO empty, ``[13:8]`` free command
+       places (0 to 32), ``[22:16]`` responses waiting (0 to 64)
+   * - 0x010 to 0x01C
+     - ``CMD0`` to ``CMD3``
+     - R/W
+     - Command staging, bits 31:0 to 127:96 of the next command
+   * - 0x020
+     - ``PUSH``
+     - W
+     - Any write pushes ``CMD0`` to ``CMD3`` as one command
+   * - 0x030
+     - ``RSP0``
+     - R
+     - Bits 31:0 of the oldest response, which stays in the FIFO
+   * - 0x034
+     - ``RSP1``
+     - R
+     - Bits 63:32 of the oldest response, which is then removed
+
+A push completes at once. It completes with ``reg_pslverr`` high and changes
+nothing when the core is not ready (in reset or initialising), when a flush is
+open, or when the command FIFO has no room for the command. The FIFO holds 32
+commands. A read of ``RSP0`` or ``RSP1`` while no response is waiting completes
+at once with ``reg_pslverr`` high and read data zero. A read of a response
+therefore never waits, so software can always drain responses while pushes are
+refused.
+
+``STATUS`` fields follow the FIFOs through synchronisers, so they can lag by a
+few register cycles. They never report more room or more responses than there
+are.
+
+Commands
+--------
+
+A command is 128 bits. Every command uses the same fields; fields that a command
+does not use must be zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - 3:0
+     - ``opcode``
+     - Command
+   * - 5:4
+     - ``class``
+     - Class number
+   * - 6
+     - ``valid``
+     - Default entry valid (``WRITE_DEFAULT``)
+   * - 19:8
+     - ``index``
+     - Next-hop index, length, counter number or slot address
+   * - 26:20
+     - ``flip_a``
+     - First bit to invert in the code word
+   * - 27
+     - ``flip_a_en``
+     - Invert ``flip_a``
+   * - 34:28
+     - ``flip_b``
+     - Second bit to invert in the code word
+   * - 35
+     - ``flip_b_en``
+     - Invert ``flip_b``
+   * - 127:52
+     - ``key``
+     - Key (``[127:116]`` is the VRF); bits 83:52 carry a record
+
+The core runs commands one at a time in push order, and writes one 64-bit
+response for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Opcode
+     - Command
+     - Action
+   * - 0x1
+     - ``INSERT``
+     - Add the route ``key`` with ``index`` to ``class``, or rewrite the index
+       of an entry with that masked key
+   * - 0x2
+     - ``DELETE``
+     - Remove the entry with the masked ``key`` from ``class``
+   * - 0x3
+     - ``SEARCH``
+     - Find the entry with the masked ``key`` in ``class``
+   * - 0x4
+     - ``WRITE_DEFAULT``
+     - Write the default entry of VRF ``key[75:64]`` with ``valid`` and
+       ``index``
+   * - 0x5
+     - ``WRITE_RECORD``
+     - Write next-hop record ``index`` with ``key[31:0]``, inverting the
+       enabled flip bits (0 to 38) of its code word
+   * - 0x6
+     - ``READ_RECORD``
+     - Read next-hop record ``index``
+   * - 0x7
+     - ``SET_LENGTH``
+     - Set the length of ``class`` to ``index[6:0]`` (at most 64)
+   * - 0x8
+     - ``READ_COUNTER``
+     - Read counter ``index[3:0]``
+   * - 0x9
+     - ``INJECT_ENTRY``
+     - Find the masked ``key`` in the table of ``class`` and rewrite its entry
+       with the enabled flip bits (0 to 96) of its code word inverted
+   * - 0xA
+     - ``CLEAR_SLOT``
+     - Clear one table slot of ``class``: ``index[2:0]`` way,
+       ``index[10:3]`` bucket, ``index[11]`` slot
+
+Any other opcode, a length above 64, a flip position beyond the code word, a
+way of ``WAYS`` or more and a counter number of 5 or more give
+``BAD_COMMAND`` and change nothing. The masked key of a command is the key
+masked by the class length in force when the command runs.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``opcode``
+     - Opcode of the command
+   * - 7:4
+     - ``status``
+     - Outcome code
+   * - 8
+     - ``in_stash``
+     - The location is a stash entry
+   * - 11:9
+     - ``way``
+     - Way of the location
+   * - 19:12
+     - ``bucket``
+     - Bucket of the location
+   * - 20
+     - ``slot``
+     - Slot of the location
+   * - 22:21
+     - ``stash``
+     - Stash entry of the location
+   * - 34:23
+     - ``index``
+     - Next-hop index found (``SEARCH``; ``INSERT`` and ``DELETE``: the old one)
+   * - 35
+     - ``ue_seen``
+     - An uncorrectable entry was met
+   * - 38:36
+     - ``ue_way``
+     - Way of the first uncorrectable entry met
+   * - 46:39
+     - ``ue_bucket``
+     - Bucket of the first uncorrectable entry met
+   * - 47
+     - ``ue_slot``
+     - Slot of the first uncorrectable entry met
+   * - 54:48
+     - ``moves``
+     - Kick-out moves made by an ``INSERT``
+   * - 63:32
+     - ``data``
+     - ``READ_RECORD`` and ``READ_COUNTER`` only: the record or counter value
+
+For ``READ_RECORD``, bit 35 is high when the record had an uncorrectable
+error and bit 36 when a single error was corrected; bits 63:32 hold the
+corrected record (the uncorrected data bits after an uncorrectable error).
+Fields that a command does not set are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Status
+     - Meaning
+   * - 0
+     - ``OK``
+     - Done (``DELETE`` removed the entry, ``SEARCH`` found it, writes, reads)
+   * - 1
+     - ``INSERTED``
+     - A new entry was placed in the table
+   * - 2
+     - ``UPDATED``
+     - The masked key was present; its index was rewritten in place
+   * - 3
+     - ``STASHED``
+     - A new entry was placed in the stash
+   * - 4
+     - ``FULL``
+     - No room: the table and the stash are unchanged
+   * - 5
+     - ``NOT_FOUND``
+     - The masked key is not present (table or stash)
+   * - 6
+     - ``BAD_COMMAND``
+     - The command was not valid and changed nothing
+   * - 7
+     - ``IN_STASH``
+     - ``INJECT_ENTRY`` found the key in the stash, which has no check bits;
+       nothing changed
+
+Counters are 32 bits, wrap, and are cleared by a core reset: 0 commands
+completed before this one, 1 entries placed (``INSERTED`` and ``STASHED``),
+2 inserts refused (``FULL``), 3 kick-out moves, 4 stash entries moved back
+into the table.
+
+Hashing and buckets
+-------------------
+
+Way ``w`` of a class maps a masked key to bucket ``h(w)``, whose bit ``i`` is
+the parity of ``masked & M[8w + i]``. The 76-bit constants ``M`` are listed in
+the hash package of the RTL and are part of this specification. Bucket ``b`` of
+way ``w`` has two slots, 0 and 1. A masked key can be stored only in one of its
+``WAYS`` buckets or in the stash.
+
+A slot is free when its entry is not valid and has no uncorrectable error. A
+slot with an uncorrectable error counts as occupied. Its entry is never moved,
+never matched by a lookup or a command, and is rewritten only by
+``CLEAR_SLOT``.
+
+Insert
+~~~~~~
+
+An ``INSERT`` runs these steps and stops at the first that applies:
+
+1. If the masked key is in the table or the stash, its index is rewritten in
+   place: ``UPDATED`` with the location and the old index.
+2. If one of the key's buckets has a free slot, the entry is written to the
+   first free slot in order of way, then slot: ``INSERTED``, no moves.
+3. A breadth-first kick-out search (below) finds a free slot: the path is
+   replayed and the entry written to the root slot: ``INSERTED`` with the root
+   location and the number of moves.
+4. If a stash entry is free, the entry is written to the lowest free stash
+   entry: ``STASHED``.
+5. Otherwise ``FULL``, and nothing is changed.
+
+The search keeps a table of up to 96 nodes, each a bucket (a way and a bucket
+number) with the node it was reached from and the slot it was reached through.
+
+* Nodes 0 to ``WAYS - 1`` are the key's own buckets in way order.
+* Nodes are expanded in table order. Expanding a node reads its bucket. A node
+  other than a root whose bucket has a free slot ends the search, with the
+  first free slot as the destination.
+* Otherwise, for slot 0 then slot 1, if the entry is valid and not
+  uncorrectable, each other way ``v`` in ascending order gives the candidate
+  bucket ``h(v)`` of that entry's key. A candidate that is already in the table
+  is dropped. A new one is added at the end while the table holds fewer than
+  96 nodes, and is dropped when it is full.
+* The search fails when every node in the table has been expanded.
+
+A successful search is replayed from the destination back to the root. Each
+move copies the entry from the parent's slot into the child's free slot before
+the parent's slot is written, so a key that is present before the insert is
+found by every lookup during and after it, with its own index. The new entry is
+written last, to the root slot that the path vacated. A lookup for the new key
+accepted after that write finds it.
+
+Delete and stash refill
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``DELETE`` that finds the masked key clears its slot or stash entry
+(``OK`` with the location and the old index). One that does not find it
+returns ``NOT_FOUND`` and changes nothing. After a delete that cleared a table
+slot, every valid stash entry of the class is tried once, in stash order: if one
+of its buckets has a free slot, it is written to the first such slot and its
+stash entry is then cleared. The response is written after this refill.
+
+Errors and injection
+~~~~~~~~~~~~~~~~~~~~
+
+Entries are stored as a 97-bit code word: data bits 88:0 (``[88]`` valid,
+``[87:12]`` masked key, ``[11:0]`` index) and check bits 96:89. Records are
+stored as a 39-bit code word: data bits 31:0 and check bits 38:32. Both codes
+are extended Hamming codes (single error correction, double error detection).
+Data bit ``d`` takes Hamming position ``p(d)``, the ``d``-th position from 1
+upwards that is not a power of two. Check bit ``j`` (0 to 6 for entries, 0 to
+5 for records) is the parity of the data bits whose position has bit ``j``
+set. The last check bit (96 or 38) is the parity of all other bits of the code
+word. An all-zero code word is valid and holds an empty entry or a zero record.
+
+A code word with one bit in error is corrected. A word with two bits in error,
+or with a syndrome that names no position, is uncorrectable.
+
+``INJECT_ENTRY`` and ``WRITE_RECORD`` plant errors from the ports: the enabled
+flip positions are inverted in the code word as it is written. ``INJECT_ENTRY``
+that finds the key in the table rewrites the same entry (``OK`` with the
+location). It returns ``IN_STASH`` or ``NOT_FOUND`` otherwise and changes
+nothing. ``CLEAR_SLOT`` writes an all-zero code word to a slot, whatever it
+held.
+
+Every command that looks up a key reports the first uncorrectable entry it
+met (``ue_seen`` and its location): in the key's own buckets in way and slot
+order, and for ``INSERT`` also in the buckets that the search read, in the
+order read. An entry that has an uncorrectable error can hide a key that
+software believes is present, so an ``INSERT`` of that key can create a second
+entry. Software clears the damaged slot with ``CLEAR_SLOT``.
+
+Resets
+------
+
+Each clock domain has its own reset input. A reset input is synchronised in its
+own domain and held inside the block for at least 16 cycles of that domain
+after the input rises. A reset pulse of 2 ns or more on ``core_rst_n`` always
+resets the core domain.
+
+Core reset
+~~~~~~~~~~
+
+While the core domain is in reset and until its initialisation ends
+(2,048 cycles after the internal reset ends, plus a few cycles),
+``lk_ready`` is low. ``lk_ready`` falls at most four ``core_clk`` edges after
+``core_rst_n`` falls, and ``rs_valid`` is low from then on until the first
+result of a lookup accepted after the initialisation. Lookups in flight are
+dropped and produce no result.
+Every table is cleared, class lengths and counters return to their reset
+values, and a command that was running is abandoned without a response. Both
+FIFOs are flushed: commands waiting are dropped, and responses waiting are
+discarded. Until the flush has completed and the initialisation has ended,
+``STATUS`` shows core ready low and pushes complete with ``reg_pslverr``.
+Reads of ``ID`` and ``STATUS`` work normally.
+
+Register reset
+~~~~~~~~~~~~~~
+
+While the register domain is in reset, ``reg_pready`` is low. When the reset
+ends, ``CMD0`` to ``CMD3`` are zero and both FIFOs are empty: commands waiting
+are dropped, and responses waiting are discarded. A command that the core had
+already started completes and changes the tables, but its response is dropped.
+Lookups are not affected at all. From the first cycle after the register reset
+ends, every access completes normally. Pushes complete with ``reg_pslverr``
+and ``STATUS`` shows flush busy until the core has acknowledged the flush,
+which takes a few tens of core and register cycles.
+
+Access after a reset
+~~~~~~~~~~~~~~~~~~~~
+
+The first lookup accepted after the initialisation ends, and the first APB
+access after a register reset, behave as in normal operation. A lookup or a
+push never meets a state left over from before the reset.
+
+Scan
+----
+
+With ``scan_en`` high, ``scan_in[k]`` shifts into chain ``k`` and
+``scan_out[k]`` shows its last bit, on the rising edge of the chain's clock.
+Chains 0 to 8 are clocked by ``core_clk`` and chain 9 by ``reg_clk``. The
+SRAMs are neither read nor written while ``scan_en`` is high. The number of
+bits in each chain is given by the flow's scan report.
