@@ -27,6 +27,7 @@ module lpm_ecc_decode #(
   endfunction
 
   localparam position_t POSITION = data_positions();
+  localparam int LAST_POSITION = POSITION[DATA_BITS-1];
 
   logic [DATA_BITS-1:0] data_in;
   logic [CHECK_BITS-1:0] check_in;
@@ -59,7 +60,8 @@ module lpm_ecc_decode #(
     end
   end
 
-  assign syndrome_hits_data = |flip;
+  // decode from the syndrome alone, which is shallower than OR-ing the flips
+  assign syndrome_hits_data = (syndrome <= CHECK_BITS'(LAST_POSITION)) && !syndrome_names_check;
   assign syndrome_names_check = (syndrome & (syndrome - 1'b1)) == '0;
   assign data = data_in ^ flip;
   assign corrected = parity_error && (syndrome_hits_data || syndrome_names_check);
