@@ -316,8 +316,8 @@ response for each.
      - Clear one table slot of ``class``: ``index[2:0]`` way,
        ``index[10:3]`` bucket, ``index[11]`` slot
 
-Any other opcode, a length above 64, a flip position beyond the code word, a
-way of ``WAYS`` or more and a counter number of 5 or more give
+Any other opcode, a length above 64, an enabled flip position beyond the code
+word, a way of ``WAYS`` or more and a counter number of 5 or more give
 ``BAD_COMMAND`` and change nothing. The masked key of a command is the key
 masked by the class length in force when the command runs.
 
@@ -374,10 +374,13 @@ Responses
      - ``data``
      - ``READ_RECORD`` and ``READ_COUNTER`` only: the record or counter value
 
-For ``READ_RECORD``, bit 35 is high when the record had an uncorrectable
-error and bit 36 when a single error was corrected; bits 63:32 hold the
-corrected record (the uncorrected data bits after an uncorrectable error).
-Fields that a command does not set are zero.
+For ``READ_RECORD`` and ``READ_COUNTER``, bits 31:8 hold no location.
+Instead, for ``READ_RECORD`` bit 8 is high when the record had an
+uncorrectable error and bit 9 when a single error was corrected, and bits
+63:32 hold the corrected record (the uncorrected data bits after an
+uncorrectable error). Fields that a command does not set are zero.
+``CLEAR_SLOT`` reports the slot it cleared as its location, and
+``INJECT_ENTRY`` that returns ``IN_STASH`` reports the stash entry.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +416,7 @@ Fields that a command does not set are zero.
        nothing changed
 
 Counters are 32 bits, wrap, and are cleared by a core reset: 0 commands
-completed before this one, 1 entries placed (``INSERTED`` and ``STASHED``),
+completed before this one (every response counts, ``BAD_COMMAND`` included), 1 entries placed (``INSERTED`` and ``STASHED``),
 2 inserts refused (``FULL``), 3 kick-out moves, 4 stash entries moved back
 into the table.
 
@@ -504,7 +507,7 @@ held.
 Every command that looks up a key reports the first uncorrectable entry it
 met (``ue_seen`` and its location): in the key's own buckets in way and slot
 order, and for ``INSERT`` also in the buckets that the search read, in the
-order read. An entry that has an uncorrectable error can hide a key that
+order read. The stash refill after a ``DELETE`` reports nothing. An entry that has an uncorrectable error can hide a key that
 software believes is present, so an ``INSERT`` of that key can create a second
 entry. Software clears the damaged slot with ``CLEAR_SLOT``.
 
