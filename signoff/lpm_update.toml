@@ -1,0 +1,49 @@
+include = "signoff/lpm_update.limits.toml"
+design = "designs/lpm_update.json"
+
+[files]
+synth = "build/lpm_update/synth/lpm_update.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_update.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_update.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# register port, fed through the top from the chip pins
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# partition ports, 160 ps on each side of the boundary after the 30 ps uncertainty
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.81]
+output_ns = [0.0, 0.81]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
