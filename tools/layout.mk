@@ -1,0 +1,171 @@
+# Layout stages, floorplan to detailed placement
+
+LAYOUT_EXE ?= laypnr
+LAYOUT_THREADS := 4
+PICTURE_EXE ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_ROOT := $(abspath $(BUILD))
+
+LAYOUT_STAGES := floorplan taps grid scan_swap global_place scan_stitch place
+
+# Stage scripts
+stage_script_floorplan := flow/floorplan.tcl
+stage_script_taps := flow/taps.tcl
+stage_script_grid := flow/power_grid.tcl
+stage_script_scan_swap := flow/scan_swap.tcl
+stage_script_global_place := flow/global_place.tcl
+stage_script_scan_stitch := flow/scan_stitch.tcl
+stage_script_place := flow/place.tcl
+
+# Stage order
+stage_before_taps := floorplan
+stage_before_grid := taps
+stage_before_scan_swap := grid
+stage_before_global_place := scan_swap
+stage_before_scan_stitch := global_place
+stage_before_place := scan_stitch
+
+# Stage targets that differ from the folder's name
+stage_target_place := detail_place
+
+# Stages that read the constraints
+timed_stages := global_place scan_stitch place
+
+# Inputs of each level
+NETLIST_lpm_class ?= $(BUILD)/lpm_class/synth/lpm_class.v
+NETLIST_lpm_update ?= $(BUILD)/lpm_update/synth/lpm_update.v
+NETLIST_lpm_top ?= $(BUILD)/lpm_top/synth/lpm_top.v
+SDC_lpm_class ?= constraints/lpm_class.func.sdc
+SDC_lpm_update ?= constraints/lpm_update.func.sdc
+SDC_lpm_top ?= constraints/lpm_top.func.sdc
+PARTITIONS_lpm_top := lpm_class lpm_update
+abstract_files = $(foreach part,$(PARTITIONS_$(1)),$(BUILD)/$(part)/abstract/$(part).lef $(BUILD)/$(part)/abstract/$(part)_ss.lib)
+
+# Run one layout script in a folder, with the level's environment
+# $(1) level, $(2) stage folder, $(3) script, $(4) input database, $(5) timing corner
+define run_layout
+	@mkdir -p $(2)
+	@echo "layout: $(1) $(notdir $(2))"
+	@start=$$(date +%s); \
+	cd $(2) && LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
+	  NETLIST=$(abspath $(NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
+	  STAGE_IN=$(if $(4),$(abspath $(4))) STAGE_DIR=$(abspath $(2)) LIB_CORNER=$(or $(5),ss) \
+	  $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath $(3)) > $(notdir $(2)).log 2>&1; \
+	status=$$?; \
+	echo "$$(( $$(date +%s) - start )) s" > $(abspath $(2))/runtime.txt; \
+	if [ $$status -ne 0 ]; then \
+	  tail -20 $(abspath $(2))/$(notdir $(2)).log; rm -f $(abspath $(2))/inputs.sha256; \
+	  echo "layout: $(1) $(notdir $(2)) failed"; exit 1; \
+	fi
+endef
+
+# Rewrite a stamp only when the hash of its inputs changes
+# A stage depends on its stamp, not on its inputs, so it reruns when their content changes
+# and not when only their dates do.
+# $(1) stamp, $(2) inputs
+define update_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sed 's|  .*/|  |' > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Stage rules of one level and one stage
+# $(1) level, $(2) stage
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha256: FORCE flow/setup.tcl flow/common.tcl flow/$(1)/settings.tcl $(stage_script_$(2)) \
+    $(if $(stage_before_$(2)),$(BUILD)/$(1)/$(stage_before_$(2))/$(1).odb,$(NETLIST_$(1)) flow/$(1)/floorplan.tcl) \
+    $(if $(filter $(2),$(timed_stages)),$(SDC_$(1))) \
+    $(call abstract_files,$(1))
+	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/$(2)/$(1).odb $(BUILD)/$(1)/$(2)/$(1).def $(BUILD)/$(1)/$(2)/$(1).v &: $(BUILD)/$(1)/$(2)/inputs.sha256
+	$$(call run_layout,$(1),$(BUILD)/$(1)/$(2),$(stage_script_$(2)),$(if $(stage_before_$(2)),$(BUILD)/$(1)/$(stage_before_$(2))/$(1).odb))
+
+.PHONY: $(or $(stage_target_$(2)),$(2))-$(1)
+$(or $(stage_target_$(2)),$(2))-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
+endef
+
+# Placed timing, which fails on unconstrained endpoints and unmatched constraints
+# $(1) level
+define layout_timing
+$(BUILD)/$(1)/place_timing/inputs.sha256: FORCE flow/setup.tcl flow/common.tcl flow/$(1)/settings.tcl flow/place_timing.tcl \
+    $(BUILD)/$(1)/place/$(1).odb $(SDC_$(1)) $(call abstract_files,$(1))
+	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/place_timing/timing.rpt: $(BUILD)/$(1)/place_timing/inputs.sha256
+	$$(call run_layout,$(1),$(BUILD)/$(1)/place_timing,flow/place_timing.tcl,$(BUILD)/$(1)/place/$(1).odb)
+
+.PHONY: place_timing-$(1) place-$(1) picture-$(1)
+place_timing-$(1): $(BUILD)/$(1)/place_timing/timing.rpt
+
+place-$(1): $(BUILD)/$(1)/place_timing/timing.rpt
+
+# Picture of the placed level
+picture-$(1): runs/$(1)_placed.png
+
+runs/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).odb
+	@echo "picture: $(1)"
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
+	  PICTURE_DEF=$(abspath $(BUILD)/$(1)/place/$(1).def) PICTURE=$(abspath $$@) \
+	  PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/place/picture.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call layout_timing,$(level))))
+
+PICTURE_RESOLUTION_lpm_class := 0.25
+PICTURE_RESOLUTION_lpm_update := 0.2
+PICTURE_RESOLUTION_lpm_top := 0.6
+
+# Partition views for the top: abstract from the placed partition, one timing corner per session
+# $(1) partition
+define layout_abstract
+$(BUILD)/$(1)/abstract/inputs.sha256: FORCE flow/setup.tcl flow/common.tcl flow/$(1)/settings.tcl flow/abstract.tcl \
+    $(BUILD)/$(1)/place/$(1).odb $(SDC_$(1))
+	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib &: \
+    $(BUILD)/$(1)/abstract/inputs.sha256
+	$$(call run_layout,$(1),$(BUILD)/$(1)/abstract,flow/abstract.tcl,$(BUILD)/$(1)/place/$(1).odb)
+	@mv $(BUILD)/$(1)/abstract/abstract.log $(BUILD)/$(1)/abstract/abstract_ss.log
+	$$(call run_layout,$(1),$(BUILD)/$(1)/abstract,flow/abstract.tcl,$(BUILD)/$(1)/place/$(1).odb,ff)
+	@mv $(BUILD)/$(1)/abstract/abstract.log $(BUILD)/$(1)/abstract/abstract_ff.log
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+endef
+
+$(foreach part,$(PARTITIONS_lpm_top),$(eval $(call layout_abstract,$(part))))
+
+# Floorplan and scan check of a placed level
+# $(1) level
+define layout_check
+.PHONY: floorplan-check-$(1)
+floorplan-check-$(1): $(BUILD)/$(1)/place/$(1).odb
+	@cd $(BUILD)/$(1)/place && LEVEL=$(1) CHECK_DB=$(abspath $(BUILD)/$(1)/place/$(1).odb) \
+	  $(LAYOUT_EXE) -exit -no_splash $(abspath flow/check_floorplan.tcl) 2>&1 | grep -v '^read \|^generated-by' ; \
+	  exit $${PIPESTATUS[0]}
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_check,$(level))))
+
+# The check must fail on a damaged copy of the placed class partition
+.PHONY: floorplan-check-damaged
+floorplan-check-damaged: $(BUILD)/lpm_class/place/lpm_class.odb
+	@cd $(BUILD)/lpm_class/place && DAMAGE_IN=$(abspath $<) DAMAGE_OUT=$(abspath $(BUILD)/lpm_class/place/damaged.odb) \
+	  $(LAYOUT_EXE) -exit -no_splash $(abspath tests/cases/floorplan_damage.tcl) > floorplan_damage.log 2>&1 \
+	  || { tail -5 floorplan_damage.log; echo "could not damage the database"; exit 1; }
+	@cd $(BUILD)/lpm_class/place && LEVEL=lpm_class CHECK_DB=$(abspath $(BUILD)/lpm_class/place/damaged.odb) \
+	  $(LAYOUT_EXE) -exit -no_splash $(abspath flow/check_floorplan.tcl) > floorplan_check_damaged.log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^Floorplan' floorplan_check_damaged.log; \
+	  if [ $$status -eq 0 ]; then echo "floorplan check passed a damaged database"; exit 1; fi; \
+	  for name in pin_sides macro_orientation scan_chains; do \
+	    grep -q "^FAIL $$name" floorplan_check_damaged.log || { echo "floorplan check missed the damage to $$name"; exit 1; }; \
+	  done; \
+	  echo "floorplan check failed the damaged database as expected"
+
+floorplan-check: floorplan-check-lpm_class floorplan-check-damaged
