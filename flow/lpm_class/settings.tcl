@@ -1,0 +1,44 @@
+# Class partition settings
+
+# Views
+set VT_LIST {R L SL}
+set MACRO_MASTERS {fakeram_256x128}
+set BLOCKS {}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* CKINVDC*}
+
+# Floorplan
+set CORE_UTILIZATION 52
+set CORE_ASPECT_RATIO 1.1
+# Taps, repair buffers and the scan enable tree add about 8% to the netlist's cell area.
+set CELL_AREA_GROWTH 1.08
+set CORE_MARGIN 2.16
+set MACRO_ROWS_HALO 2.16
+set IO_PLACER_H M6
+set IO_PLACER_V M5
+set PIN_SIDES {* east}
+
+# Taps
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+set TAP_ROW_MIN_WIDTH 14
+
+# Power grid
+set PDN_TOP_LAYER M6
+set PDN_PIN_LAYERS M6
+
+# Routing layers
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+set MIN_CLK_ROUTING_LAYER M4
+
+# Placement
+set PLACE_DENSITY 0.60
+
+# Scan chains as {port bit, clock}
+set SCAN_CHAINS {{0 core_clk} {1 core_clk}}
+set SYNC_FIRST_STAGE {\.stage\[0\]}
+set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 24
+
+# Placed timing target at the slow corner, ps
+set PLACED_WNS_TARGET -50

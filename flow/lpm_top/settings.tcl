@@ -1,0 +1,57 @@
+# Top level settings
+
+# Views
+set VT_LIST {R L SL}
+set MACRO_MASTERS {fakeram7_256x256 fakeram7_2048x39}
+set BLOCKS {lpm_class lpm_update}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* CKINVDC*}
+
+# Outline
+# The base outline follows from the partitions unless BASE_DIE_HEIGHT fixes it. The short
+# revision sets DIE_HEIGHT, and PIN_PLACEMENT to the base floorplan's pins.tcl, so that
+# everything else stays where the base puts it.
+set BASE_DIE_HEIGHT {}
+set DIE_HEIGHT {}
+set DIE_ASPECT_RATIO 1.6
+set KEEP_OUT_NORTH 0.08
+set CORE_MARGIN 2.16
+
+# Floorplan
+set PARTITION_GAP 8.64
+set EDGE_BAND 8.64
+set NEXTHOP_CHANNEL 34.56
+set MACRO_ROWS_HALO 2.16
+set IO_PLACER_H M6
+set IO_PLACER_V M5
+set PIN_SIDES {lk_* west rs_* east reg_* north * south}
+set PIN_SPREAD 40
+set PIN_PLACEMENT {}
+
+# Taps
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+set TAP_ROW_MIN_WIDTH 14
+
+# Power grid
+set PDN_TOP_LAYER M7
+set PDN_PIN_LAYERS M7
+set PDN_M7_PITCH 10.8
+
+# Routing layers
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
+
+# Placement
+set PLACE_DENSITY 0.60
+
+# Scan chains as {port bit, clock}
+# Chains 0 to 7 continue into the class partitions, 8 and 9 into the update partition.
+set SCAN_CHAINS {{0 core_clk} {1 core_clk} {2 core_clk} {3 core_clk} {4 core_clk}
+                 {5 core_clk} {6 core_clk} {7 core_clk} {8 core_clk} {9 reg_clk}}
+set SYNC_FIRST_STAGE {\.stage\[0\]}
+set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 24
+
+# Placed timing target at the slow corner, ps
+set PLACED_WNS_TARGET -50
