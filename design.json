@@ -79,7 +79,9 @@
     "fakeram_256x128",
     "fakeram7_256x256",
     "fakeram7_2048x39",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "lpm_class",
+    "lpm_update"
   ],
   "platform": "asap7",
   "flow": {

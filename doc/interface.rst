@@ -524,8 +524,9 @@ Core reset
 
 While the core domain is in reset and until its initialisation ends
 (2,048 cycles after the internal reset ends, plus a few cycles),
-``lk_ready`` is low. ``lk_ready`` falls at most four ``core_clk`` edges after
-``core_rst_n`` falls, and ``rs_valid`` is low from then on until the first
+``lk_ready`` is low. ``lk_ready`` falls at most five ``core_clk`` edges after
+``core_rst_n`` falls (four, and one more where the first synchroniser stage
+captures late), and ``rs_valid`` is low from then on until the first
 result of a lookup accepted after the initialisation. Lookups in flight are
 dropped and produce no result.
 Every table is cleared, class lengths and counters return to their reset

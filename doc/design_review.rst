@@ -1,0 +1,240 @@
+Raiatea-LPM design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show, R1 to R8. A second review
+of the revised plan found K1 to K4. Every fix below is part of the plan or of
+Raiatea-LPM interface.
+
+A run named in the table is a run of the block's testbench, selected by that
+name. R7 and R8 are covered by timing runs instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 9 35 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Root clock gate opens one cycle late after idle
+     - high
+     - The class gate opens on the input stage's valid bits as well as on
+       its enable register (valid bits of stages 1 to 6), so it passes the
+       edge after E1. The update partition's FIFO synchronisers and fetch
+       state stay on the free-running branch.
+     - Run ``idle_gate``, on RTL and on netlists
+   * - R2
+     - Root clock gate closed during reset
+     - high
+     - The gate is forced open while its partition is in reset, and each
+       internal reset lasts at least 16 cycles of its domain.
+     - Runs ``core_reset`` and ``reg_reset``, and gate-level runs from
+       random register contents
+   * - R3
+     - Kit SRAM models OR the write data
+     - high
+     - The project keeps its own model of each of the four macros, with a
+       plain overwrite and the pins of the LEF and Liberty views.
+     - Run ``macros``
+   * - R4
+     - Default-index write needs the other fifteen entries
+     - medium
+     - The top reads the word in one slot and writes it back with one entry
+       replaced in the next. One default write at a time.
+     - Run ``defaults``
+   * - R5
+     - Reset of one domain alone corrupts the FIFO pointers
+     - medium
+     - A reset of one domain becomes a flush handshake, and a core-ready
+       level crosses into the register domain.
+     - Runs ``core_reset`` and ``reg_reset``
+   * - R6
+     - Uncorrectable entries moved, freed or ignored
+     - medium
+     - An uncorrectable slot counts as occupied, is never moved and is
+       reported. ``rs_error`` covers a longer class with an error. Errors
+       can be injected from the register port.
+     - Run ``ecc``
+   * - R7
+     - Partition port budgets leave nothing for skew and OCV
+     - medium
+     - 160 ps on each side of a partition port, skew and OCV budgeted as
+       their own lines, 500 ps for the top's wires.
+     - Flat timing across the levels at both corners, from the first full
+       pass on (a project script, not run yet)
+   * - R8
+     - Visited test of three candidates per cycle misses 1 ns
+     - medium
+     - One candidate per cycle, written at the table's tail, the tail
+       advancing only for a new node.
+     - Placed timing of ``lpm_update`` at SS with the 96-node table
+   * - K1
+     - Kick-out search hangs when it runs out of new buckets
+     - high
+     - The search also ends when every recorded node has been expanded. The
+       entry then goes to the stash, or the insert ends as ``FULL``.
+     - Run ``kickout`` (nine colliding keys)
+   * - K2
+     - Register-port reset with updates idle hangs the block
+     - high
+     - The flush handshake and the core-side FIFO pointers stay on the
+       free-running branch, and an open flush is part of the gate enable.
+     - Run ``reg_reset`` (reset with updates idle)
+   * - K3
+     - Register-port reset alone stops all lookups
+     - medium
+     - ``lk_ready`` depends only on the core reset, the initialisation and
+       the update slot. A register-side flush blocks only command fetches
+       and response writes.
+     - Run ``reg_reset`` (lookups continue through the reset)
+   * - K4
+     - Push to a full command FIFO is undefined and can deadlock
+     - medium
+     - A push without room for both words completes at once with
+       ``reg_pslverr`` and changes nothing. Response pops always complete.
+     - Run ``fifo_full``
+
+R1. Root clock gate opens one cycle late after idle
+---------------------------------------------------
+
+A class is idle with its gate closed. A lookup is accepted at E0 and captured
+by the free-running input stage at E1. The enable was taken from the
+partition's own registered valid bits, so it loaded 1 only at E2 and the gate
+first passed E3. The hash stage never saw the lookup, every class missed, and
+the top returned the VRF default with ``rs_valid`` high. Update operations and
+the first initialisation write were lost the same way.
+
+A registered copy of the pins' valid bits would also have opened the gate in
+time, but it puts logic between the pins and the first register. The input
+stage's valid bits are therefore ORed into the gate enable after the register
+instead. The covering run sends single lookups, and single commands, after 8
+to 23 idle cycles.
+
+R2. Root clock gate closed during reset
+---------------------------------------
+
+After power-up or scan shift the enable register and the pipeline valid bits
+can all hold 0. ``core_rst_n`` was low for 100 cycles, but the gated registers
+got no edge, so the stash, the stage valid bits and the sequencer kept random
+values. A later insert reported a full stash that held fewer than four real
+entries. The enable register now loads 1 while the reset is asserted.
+
+The gate-level runs start from random register contents, apply a reset, and
+check that the stash is empty and the sequencer idle.
+
+R3. Kit SRAM models OR the write data
+-------------------------------------
+
+The kit models of ``fakeram_256x128``, ``fakeram7_256x256`` and
+``fakeram7_2048x39`` store the new data ORed with the old word. Initialisation
+to zero left unknown values, a delete left the key valid, and a kick-out move
+ORed two keys into one entry. The kit model of ``fakeregfile_64x64`` also has
+the wrong ports.
+
+The covering run writes, overwrites and clears one word in each macro type and
+reads it back from the ports.
+
+R4. Default-index write needs the other fifteen entries
+-------------------------------------------------------
+
+Writing the default of VRF 0x123 writes all 256 bits of word 0x12, because the
+macro has no write mask. Nothing brought the other fifteen entries back to the
+writer, so they were written as zero and VRF 0x120 lost its default.
+
+The covering run writes two defaults in one word and checks that all sixteen
+entries of that word still resolve.
+
+R5. Reset of one domain alone corrupts the FIFO pointers
+--------------------------------------------------------
+
+The register domain is reset while the command FIFO's write pointer, then
+counted in words, reads Gray 0001111. The pointer jumps to 0000000 in one edge, a core synchroniser
+captures 0001100, and the core sees 126 waiting words and reruns an old
+command. A 2 ns core reset could also be missed at 200 MHz, so the core reran
+20 old commands and software popped 108 stale responses.
+
+The covering runs reset each domain alone in mid-traffic, apply a 2 ns pulse
+to ``core_rst_n``, and make an access in the first cycle after each reset
+ends.
+
+R6. Uncorrectable entries moved, freed or ignored
+-------------------------------------------------
+
+An entry with two flipped key bits is expanded by a kick-out search. Its wrong
+key was hashed, moved and rewritten with good check bits, so the error
+disappeared and the route was lost. If the valid bit was one of the flipped
+bits, the slot read as free and was overwritten. The merge also took a shorter
+class's hit over a longer class with an error and reported nothing.
+
+The covering run plants single and double errors in a class entry and in a
+next-hop record, and exercises them in lookups and in a kick-out search.
+
+R7. Partition port budgets leave nothing for skew and OCV
+---------------------------------------------------------
+
+1,000 ps less 30 ps of uncertainty and 200 ps in each partition left 570 ps for
+the top. Two 550 ps clock paths that part near the root lose about 48 ps to 5%
+OCV, and skew can take up to 100 ps. Each level met its own budget while the
+flat path between two partitions missed by 80 to 150 ps. The budget now stands
+in the plan, section Budgets, and flat timing across the levels decides.
+
+R8. Visited test of three candidates per cycle misses 1 ns
+----------------------------------------------------------
+
+A gate-level estimate at the regular threshold voltage and SS put the match of
+a candidate against 96 nodes at about 590 ps, and recording three candidates
+in one cycle at about 400 ps more, 1,070 ps with uncertainty and OCV. One
+candidate per cycle takes about 740 ps (estimate). Six candidates per
+expansion fit in the eight cycles between update slots.
+
+K1. Kick-out search hangs when it runs out of new buckets
+---------------------------------------------------------
+
+The search ended only at a free slot or with 96 nodes. In a class of length
+64 the four bucket indices are 32 linear functions of the 76 bits of the
+masked key, so at least 2\ :sup:`44` keys share all four buckets. Insert nine
+of them. The first eight fill the eight slots of the four buckets. For the
+ninth, every entry that is expanded gives only the same four buckets as
+candidates, so the node table stays at four nodes. Neither end condition
+occurred and the sequencer hung, with every later command waiting behind it.
+
+With the fix the ninth key is stashed. The covering run inserts nine such keys
+and checks the responses, the stash and the lookups.
+
+K2. Register-port reset with updates idle hangs the block
+---------------------------------------------------------
+
+With no command running, the update partition's root gate is closed. A reset
+of the register domain raised the flush request, but the core side's flush
+logic and FIFO pointers were behind the closed gate, and the request did not
+open it. The acknowledge never came, so every later push was refused.
+
+The covering run resets the register domain with updates idle and then runs
+commands.
+
+K3. Register-port reset alone stops all lookups
+-----------------------------------------------
+
+``lk_ready`` was low while a flush was open, so a reset of the register domain
+alone stopped lookups for the length of the handshake, and for good together
+with K2. The interface requires that lookups are not affected by the register
+domain.
+
+The covering run keeps lookups running through a register reset and checks
+that ``lk_ready`` is low only in update slots.
+
+K4. Push to a full command FIFO is undefined and can deadlock
+-------------------------------------------------------------
+
+The plan did not say what a push to a full command FIFO does. Holding the
+push with ``reg_pready`` low would deadlock when the response FIFO is also
+full, because the sequencer starts no command without room for its response
+and software cannot pop while its push holds the bus. A refused push now
+completes at once, and a pop never waits.
+
+The covering run fills the response FIFO and the command FIFO, checks that a
+further push is refused and changes nothing, and then drains both in order.

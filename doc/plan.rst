@@ -1,0 +1,1376 @@
+Raiatea-LPM plan
+================
+
+Raiatea-LPM finds the longest matching IPv6 route for a 76-bit key (a 12-bit
+VRF and address bits 127:64) and returns a 32-bit next-hop record. It is closed
+in ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C). This plan specifies how
+the block is built, floorplanned, clocked and budgeted. What you see at the
+ports and registers is specified in Raiatea-LPM interface, and this plan does
+not repeat it.
+
+Figures marked as estimates have not been measured yet. They are replaced by
+measured values, with the run that measured them, as each level is built.
+Figures that rest on the SRAM views stay estimates, because those views exist
+for the typical corner only.
+
+Design overview
+---------------
+
+Routes are held in four classes, one per configured prefix length. Every class
+is a hardened partition, ``lpm_class``, placed four times. A lookup is masked,
+hashed and compared in all four classes at once. The top, ``lpm_top``, takes
+the hit of the class with the longest length, falls back to the VRF's default
+index, and reads the next-hop record. The update partition, ``lpm_update``,
+takes commands from the register port, runs the inserts, deletes and table
+writes, and makes room in a class with a breadth-first kick-out search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 26 14 14 14
+
+   * - Level
+     - Instances
+     - Macros
+     - Cells (estimate)
+     - Core (estimate)
+     - Utilisation
+   * - ``lpm_class``
+     - ``u_class0`` to ``u_class3``
+     - 8 x ``fakeram_256x128``
+     - 24,000
+     - 162 x 177 um
+     - 52%
+   * - ``lpm_update``
+     - ``u_update``
+     - 2 x ``fakeregfile_64x64``
+     - 18,000
+     - 80 x 78 um
+     - 55%
+   * - ``lpm_top``
+     - top
+     - 1 x ``fakeram7_256x256``, 2 x ``fakeram7_2048x39``
+     - 12,000 of its own
+     - 677 x 423 um die
+     - not limited
+
+The block holds 37 SRAMs and about 126,000 placed cells. Utilisation of a
+partition is its standard-cell and macro area over its core area.
+
+The sizing parameter is ``WAYS``, the number of ways per class. It stands in
+``lpm_pkg`` and not as a module parameter, so that the partitions are
+instantiated without parameter overrides. The plan uses 4, and 3 to 5 are
+accepted. Each way uses two 256x128 SRAMs and its own read, correction and
+compare datapath, so ``WAYS`` sets the SRAM count and most of the class's
+cells. It does not change the lookup rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``WAYS``
+     - 3
+     - 4
+     - 5
+   * - SRAMs in the block
+     - 29
+     - 37
+     - 45
+   * - Table entries per class (plus 4 stash entries)
+     - 1,536
+     - 2,048
+     - 2,560
+   * - Search candidates per expanded bucket
+     - 4
+     - 6
+     - 8
+
+Units
+-----
+
+The leaf modules shared by the levels are ``lpm_key_mask``, ``lpm_hash``,
+``lpm_ecc_encode``, ``lpm_ecc_decode``, ``lpm_sync`` (bit synchroniser),
+``lpm_clkgate`` (root clock gate), and the memory wrappers ``lpm_sram_256x128``,
+``lpm_sram_256x256``, ``lpm_sram_2048x39`` and ``lpm_fifo_ram``. The hash
+matrices stand in ``lpm_hash_pkg``, which is generated.
+
+.. list-table:: ``lpm_class``
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - Input stage
+     - ``lpm_class``
+     - Registers for ``lk_``, ``uq_``, ``cfg_len`` and the reset at the pins,
+       the gate enable register and the root clock gate (``lpm_clkgate``).
+       This stage is on the free-running branch.
+   * - Key mask and hash
+     - ``lpm_class``
+     - ``lpm_key_mask``, ``lpm_hash``, SRAM address and enable registers
+   * - Way datapath (one per way)
+     - ``lpm_class_way``
+     - Two ``lpm_sram_256x128`` (slots 0 and 1 of every bucket of the way),
+       read registers, two ``lpm_ecc_decode`` (89 data bits), two entry
+       comparators
+   * - Stash
+     - ``lpm_stash``
+     - Four 89-bit entry registers and their comparators
+   * - Hit select and output stage
+     - ``lpm_class``
+     - Priority select of the hit, error flag, ``cr_`` and ``ua_`` registers
+   * - Initialisation
+     - ``lpm_class``
+     - Counter that clears the 256 words of every SRAM after a reset
+
+.. list-table:: ``lpm_update``
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - Register port (``reg_clk``)
+     - ``lpm_apb_port``
+     - APB decode, ``CMD0`` to ``CMD3``, ``STATUS``, push and pop
+   * - Command FIFO
+     - ``lpm_cmd_fifo``
+     - ``lpm_fifo_ram``, Gray pointers and their ``lpm_sync``
+       synchronisers, command fetch
+   * - Response FIFO
+     - ``lpm_rsp_fifo``
+     - ``lpm_fifo_ram``, Gray pointers and their synchronisers
+   * - Reset and flush
+     - ``lpm_reset_sync``, ``lpm_flush``
+     - Register-domain reset synchroniser and stretch, one flush handshake
+       unit per domain
+   * - Command sequencer (``core_clk``)
+     - ``lpm_sequencer``
+     - Fetches a command, issues class and table operations in update slots,
+       runs the search and replay, writes the response. Holds the hash unit
+       (``lpm_key_mask``, ``lpm_hash``), the encoders (``lpm_ecc_encode``
+       with the flip masks), the ``cfg_len`` registers and the five 32-bit
+       counters.
+   * - Node table
+     - ``lpm_node_table``
+     - 96 nodes, candidate test and record
+   * - Root clock gate
+     - ``lpm_update``
+     - Gate and enable register of the core domain, the partition's input
+       and output registers
+
+.. list-table:: ``lpm_top``
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Unit
+     - Module
+     - Contents
+   * - Core reset
+     - ``lpm_reset_gen``
+     - ``lpm_sync`` of ``core_rst_n``, stretch counter, reset register for
+       the partitions
+   * - Slot counter
+     - ``lpm_slot_timer``
+     - Three-bit counter, ``lk_ready``, ``uq_grant``
+   * - Initialisation
+     - ``lpm_init``
+     - Clears the default and next-hop tables, drives ``tbl_ready``
+   * - Stage 0 and gate
+     - ``lpm_top``
+     - Lookup or update operation, class decode of ``uq_valid``, the root
+       clock gate of the stages behind it, tag delay line, answer register
+       (OR of the four ``ua_data`` buses)
+   * - Default table
+     - ``lpm_default_table``
+     - ``lpm_sram_256x256``, read at E1, read-merge-write over two slots
+   * - Merge
+     - ``lpm_merge``
+     - Longest hit, default fallback, the ``rs_error`` rule
+   * - Next-hop read and result stage
+     - ``lpm_nexthop``
+     - Flight register, two ``lpm_sram_2048x39``, ``lpm_ecc_decode``
+       (32 data bits), ``rs_`` registers, ``tbl_`` return registers
+
+Lookup pipeline
+---------------
+
+The lookup pipeline has no stalls and results have no back-pressure. Cycles
+are counted in edges of ``core_clk``. Edge E0 is the edge at which a lookup is
+accepted (``lk_valid`` and ``lk_ready`` both high) or, in an update slot, the
+edge at which stage 0 captures the update partition's operation. Every stage
+ends in a register at the named edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Level
+     - Work
+   * - E0
+     - top
+     - Stage 0 registers the key, tag and valid, or the slot's ``uq_`` or
+       ``tbl_`` operation
+   * - E1
+     - class
+     - Input stage registers ``lk_`` and ``uq_`` at the partition pins
+   * - E2
+     - class
+     - Key masked by ``cfg_len`` and hashed, bucket indices registered
+   * - E3
+     - class
+     - The eight SRAMs capture address, chip enable and write enable.
+       Slot writes take effect here.
+   * - E4
+     - class
+     - 8 x 97 read bits registered beside the SRAM pins
+   * - E5
+     - class
+     - SEC-DED correction, corrected entries and their error flags registered
+   * - E6
+     - class
+     - Eight table entries and four stash entries compared, hit selected.
+       Stash writes take effect here.
+   * - E7
+     - class
+     - Output registers ``cr_valid``, ``cr_hit``, ``cr_index``,
+       ``cr_error``, ``ua_valid`` and ``ua_data``
+   * - E8
+     - top
+     - Merge register (longest hit, else the default index), OR of the
+       ``ua_data`` buses
+   * - E9
+     - top
+     - Flight register toward the east band
+   * - E10
+     - top
+     - Next-hop SRAMs capture the address. Index bit 11 enables one of the two.
+   * - E11
+     - top
+     - 39 read bits registered
+   * - E12
+     - top
+     - SEC-DED correction, ``rs_`` registers
+
+``rs_valid`` is high in the cycle after E12, so the latency is 12 cycles. The
+default-table SRAM captures ``VRF[11:4]`` from stage 0 at E1, and the top
+carries the 16-bit entry of ``VRF[3:0]`` to the merge at E8 beside the class
+pipeline. Default writes also take effect at E1.
+
+Every write to a table takes effect at the stage at which lookups read that
+table. A lookup therefore sees exactly the writes of the update slots before
+its acceptance edge, as the interface page requires.
+
+Update slot and ``lk_ready``
+----------------------------
+
+A free-running three-bit counter in the top, cleared by the core reset, marks
+one cycle in eight as the update slot. The slot cycle is the cycle in which the
+counter reads 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Counter
+     - Event
+   * - 5
+     - The top's ``uq_grant`` register is high.
+   * - 6
+     - The update partition's registered grant is high. At the edge ending
+       this cycle it loads its ``uq_`` or ``tbl_`` output registers.
+   * - 7
+     - Slot cycle. ``lk_ready`` is low, and ``uq_valid`` or ``tbl_valid`` is
+       high if an operation is issued (never both). At the edge ending this
+       cycle (E0 of the operation) stage 0 captures the operation instead of
+       a lookup.
+
+``lk_ready`` is a register. It is low in the slot cycle, while the core domain
+is in reset, and until the top's initialisation has ended (``tbl_ready``). It
+depends on nothing else, so a register-port reset or an open flush never stops
+lookups. Under sustained load seven lookups are accepted every eight cycles,
+875 million per second, whether or not the slot carries an operation.
+
+Stage 0 decodes ``uq_class`` into the ``uq_valid`` of the addressed class
+only, and broadcasts the other ``uq_`` fields to all four. The answer of the
+class returns at E7, passes the top's answer register at E8, and reaches the
+update partition's input register at E9. An operation that depends on that
+answer can therefore be issued two slots later at the earliest.
+
+Partition interfaces
+--------------------
+
+Every partition port is registered at the boundary. Outputs come straight from
+flops and inputs go straight into flops, except the APB inputs of
+``lpm_update``, which come from chip pins with a 2.0 ns budget and may pass
+through decode logic. ``core_rst_n`` at a partition is synchronous and active
+low, driven from a top register and registered once inside.
+
+``lpm_class`` ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Two ``core_clk`` chains
+   * - ``cfg_len``
+     - in
+     - 7
+     - Length of this class
+   * - ``lk_valid``, ``lk_key``
+     - in
+     - 1, 76
+     - Lookup from stage 0
+   * - ``uq_valid``
+     - in
+     - 1
+     - Operation for this class
+   * - ``uq_op``
+     - in
+     - 3
+     - Operation code (``UQ_*`` in ``lpm_pkg``)
+   * - ``uq_way``, ``uq_bucket``, ``uq_slot``
+     - in
+     - 3, 8, 1
+     - Table place
+   * - ``uq_stash``
+     - in
+     - 2
+     - Stash entry
+   * - ``uq_data``
+     - in
+     - 97
+     - Key, entry or code word
+   * - ``cr_valid``, ``cr_hit``
+     - out
+     - 1, 1
+     - Lookup result valid (E7), hit
+   * - ``cr_index``
+     - out
+     - 12
+     - Next-hop index of the hit
+   * - ``cr_error``
+     - out
+     - 1
+     - One of the table entries read was uncorrectable
+   * - ``ua_valid``, ``ua_data``
+     - out
+     - 1, 182
+     - Answer to an operation, zero while ``ua_valid`` is low
+
+``cr_valid`` is high at E7 for every lookup and low for an operation. Every
+operation gives exactly one ``ua_valid`` pulse at E7, writes included.
+
+.. list-table:: Class operations
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - ``uq_op``
+     - Fields used
+     - Action
+   * - ``UQ_SEARCH`` (0)
+     - ``uq_data[75:0]`` key
+     - Masked and hashed like a lookup key, buckets and stash searched
+   * - ``UQ_READ_BUCKET`` (1)
+     - ``uq_way``, ``uq_bucket``
+     - Both entries of the bucket read and corrected
+   * - ``UQ_WRITE_SLOT`` (2)
+     - ``uq_way``, ``uq_bucket``, ``uq_slot``, ``uq_data`` code word
+     - Code word written as it is, SRAM word bits 127:97 zero
+   * - ``UQ_WRITE_STASH`` (3)
+     - ``uq_stash``, ``uq_data[88:0]`` entry
+     - Stash entry written (all zero clears it)
+   * - ``UQ_READ_STASH`` (4)
+     - ``uq_stash``
+     - Stash entry read
+
+.. list-table:: ``ua_data`` of ``UQ_SEARCH``
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 0
+     - Hit
+   * - 1
+     - Hit in the stash
+   * - 4:2, 5
+     - Way and slot of the hit
+   * - 7:6
+     - Stash entry of the hit
+   * - 19:8
+     - Index of the hit entry
+   * - 20+8w+7 : 20+8w
+     - Bucket of way ``w`` (room for five ways, up to bit 59)
+   * - 60+2w+s
+     - Slot (``w``, ``s``) holds a valid entry (corrected valid bit, 0 if
+       uncorrectable)
+   * - 70+2w+s
+     - Slot (``w``, ``s``) is uncorrectable
+   * - 83:80
+     - Valid bits of the four stash entries
+   * - 84
+     - A single error was corrected
+
+The hit is taken from the table entries in way and slot order, then from the
+stash in entry order. An uncorrectable entry never matches.
+
+.. list-table:: ``ua_data`` of the other operations
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Operation
+     - Bits
+     - Field
+   * - ``UQ_READ_BUCKET``
+     - 88:0, 177:89
+     - Corrected entries of slot 0 and slot 1
+   * -
+     - 179:178
+     - Slot 1 and slot 0 uncorrectable
+   * -
+     - 181:180
+     - Slot 1 and slot 0 corrected
+   * - ``UQ_READ_STASH``
+     - 88:0
+     - Stash entry
+   * - Writes
+     - all
+     - Zero
+
+``lpm_update`` ports
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - Core clock, synchronous reset from the top
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1, 1
+     - Register clock, raw asynchronous reset pin
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Chain 0 on ``core_clk``, chain 1 on ``reg_clk``
+   * - ``reg_psel`` to ``reg_pslverr``
+     - in, out
+     -
+     - The APB port of the block, straight from and to the chip pins
+   * - ``tbl_ready``
+     - in
+     - 1
+     - The top's initialisation has ended
+   * - ``uq_grant``
+     - in
+     - 1
+     - Load the operation registers at the next edge
+   * - ``uq_valid``, ``uq_class``
+     - out
+     - 1, 2
+     - Class operation and its class
+   * - ``uq_op`` to ``uq_data``
+     - out
+     - 3 to 97
+     - As at ``lpm_class``
+   * - ``ua_valid``, ``ua_data``
+     - in
+     - 1, 182
+     - Answer, OR of the four classes
+   * - ``cfg_len``
+     - out
+     - 28
+     - Length of class ``c`` in bits ``7c+6:7c``, reset to 64, 48, 32, 16
+   * - ``tbl_valid``, ``tbl_op``
+     - out
+     - 1, 2
+     - Table operation (``TBL_*`` in ``lpm_pkg``)
+   * - ``tbl_addr``
+     - out
+     - 12
+     - VRF or next-hop index
+   * - ``tbl_wdata``
+     - out
+     - 39
+     - Default entry or record code word
+   * - ``tbl_rvalid``
+     - in
+     - 1
+     - Table operation done
+   * - ``tbl_rdata``, ``tbl_rerr``
+     - in
+     - 32, 2
+     - Corrected record, ``[0]`` corrected, ``[1]`` uncorrectable
+
+The top forwards class ``c``'s seven bits of ``cfg_len`` to ``u_class<c>`` and
+uses all four in the merge.
+
+.. list-table:: Table operations
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - ``tbl_op``
+     - Fields
+     - Action
+   * - ``TBL_WRITE_DEFAULT`` (0)
+     - ``tbl_addr`` VRF, ``tbl_wdata[15:0]`` entry
+     - The word ``VRF[11:4]`` is read in this slot and written back in the
+       next slot with entry ``VRF[3:0]`` replaced. ``tbl_rvalid`` pulses
+       after the write.
+   * - ``TBL_WRITE_RECORD`` (1)
+     - ``tbl_addr`` index, ``tbl_wdata`` code word
+     - Written at the next-hop stage of the slot, ``tbl_rvalid`` pulses
+   * - ``TBL_READ_RECORD`` (2)
+     - ``tbl_addr`` index
+     - Read and corrected like a lookup's record, returned on ``tbl_rdata``
+       and ``tbl_rerr`` with ``tbl_rvalid``
+
+Memories and word formats
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 18 16 32
+
+   * - Macro
+     - Count
+     - Size (LEF)
+     - Wrapper
+     - Use
+   * - ``fakeram_256x128``
+     - 32
+     - 16.72 x 84.0 um
+     - ``lpm_sram_256x128``
+     - Class buckets, one per way and slot
+   * - ``fakeram7_256x256``
+     - 1
+     - 33.25 x 84.0 um
+     - ``lpm_sram_256x256``
+     - VRF default index
+   * - ``fakeram7_2048x39``
+     - 2
+     - 20.33 x 166.6 um
+     - ``lpm_sram_2048x39``
+     - Next-hop records, index bit 11 selects the macro
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.0 um
+     - ``lpm_fifo_ram``
+     - Command FIFO (``reg_clk`` writes) and response FIFO (``core_clk``
+       writes)
+
+Every macro has its signal pins on M4 along its west edge, with the clock near
+the north end, and blocks M1 to M4 over its whole area, so signals cross a
+macro on M5 and above. An SRAM captures its address, enables and write data
+at a clock edge, writes at that edge, and delivers the read word 218 ps later
+in the typical view, so the word is registered at the next edge. All four
+macros have typical-corner views only. Timing therefore derates them by 10%,
+and every figure that rests on them is an estimate.
+
+The kit's simulation models OR the write data into the old word, and the model
+of the two-clock macro has the wrong ports. The project therefore keeps its own
+model of each of the four macros, with a plain overwrite and the pins of the
+LEF and Liberty views. The wrappers hold chip enable and write enable low
+while ``scan_en`` is high, so that scan shift never reads or writes a macro.
+The FIFO wrapper ties the write mask high.
+
+.. list-table:: Entry code word (bucket SRAM word bits 96:0, bits 127:97 zero)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 88
+     - Valid
+   * - 87:12
+     - Masked key (``[87:76]`` VRF)
+   * - 11:0
+     - Next-hop index
+   * - 95:89
+     - Hamming check bits 0 to 6
+   * - 96
+     - Parity of bits 95:0
+
+.. list-table:: Record code word (next-hop SRAM word)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Record
+   * - 37:32
+     - Hamming check bits 0 to 5
+   * - 38
+     - Parity of bits 37:0
+
+The codes are specified in Raiatea-LPM interface, section Errors and
+injection. ``lpm_ecc_encode`` and ``lpm_ecc_decode`` take the data width and
+the number of Hamming check bits (89 and 7, 32 and 6), and add the parity bit.
+A stash entry is an 89-bit entry held in flops with no check bits.
+
+A default word holds sixteen 16-bit entries at word address ``VRF[11:4]``.
+Entry ``e = VRF[3:0]`` stands in bits ``16e+15:16e``, with ``[15]`` valid,
+``[14:12]`` zero and ``[11:0]`` the index. The macro has no write mask, which
+is why a default write is a read, merge and write of the whole word.
+
+The command FIFO holds 32 commands of two 64-bit words: word 0 is
+``{CMD1, CMD0}`` and word 1 is ``{CMD3, CMD2}``. Its pointers count commands,
+and the word address is the pointer with the word number appended, so that one
+push moves the Gray pointer by exactly one step. The response FIFO holds 64
+responses of one word each, in the format of Raiatea-LPM interface, section
+Responses.
+
+Memories are not reset. After the core reset ends, every level clears its own
+SRAMs with all-zero code words, which read as empty entries and zero records.
+Each class writes its 256 words in all eight SRAMs in parallel. The top writes
+the 2,048 words of both next-hop macros and the 256 default words in parallel
+and raises ``tbl_ready`` when it has finished, about 2,050 cycles after the
+reset. The class initialisation is shorter and ends first.
+
+Update path
+-----------
+
+The register side moves a pushed command into the command FIFO. The command
+sequencer on the core side takes one command at a time in push order. It
+starts a command only when the response FIFO has room for its response, so a
+command never waits for room halfway. It issues one class or table operation
+at a time and waits for its answer, so every operation takes two slots
+(16 cycles). It writes one response per command. The commands and their
+outcomes are specified in Raiatea-LPM interface, section Commands.
+
+.. list-table:: Operations issued per command
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command
+     - Operations
+   * - ``INSERT``
+     - Search, then a slot write in the first free slot of the key's
+       buckets, or the kick-out search and replay, or a stash write
+   * - ``DELETE``
+     - Search, then a slot or stash write of zero, then the stash refill
+   * - ``SEARCH``
+     - Search
+   * - ``INJECT_ENTRY``
+     - Search, then a slot write of the entry's code word with the flips
+       applied
+   * - ``CLEAR_SLOT``
+     - Slot write of an all-zero code word
+   * - ``WRITE_DEFAULT``
+     - Default write (two slots)
+   * - ``WRITE_RECORD``, ``READ_RECORD``
+     - Record write or read
+   * - ``SET_LENGTH``, ``READ_COUNTER``
+     - None
+
+The search operation reports the key's bucket in every way, the valid and
+uncorrectable bits of all their slots, and the stash valid bits. A free slot is
+one that is neither valid nor uncorrectable. When one of the key's buckets has
+a free slot, the insert writes the first one in way and slot order.
+
+Kick-out search
+~~~~~~~~~~~~~~~
+
+When the key's buckets are full, the search builds a table of up to 96 nodes
+in ``lpm_node_table``. A node holds a way, a bucket, the node it was reached
+from and the slot it was reached through (18 bits at ``WAYS = 4``). Nodes 0 to ``WAYS - 1``
+are the key's own buckets. The sequencer reads the buckets of the nodes in
+table order, one read-bucket operation at a time. When an answer arrives, it
+checks the bucket for a free slot and, if the next node is already recorded,
+issues that node's read at once. The candidates of the answered bucket are
+generated and tested meanwhile.
+
+The candidate walk takes one way per cycle, for slot 0 and then slot 1 of the
+answered bucket. It skips the bucket's own way and any entry that is not
+valid or is uncorrectable, and the hash unit computes the entry's bucket in
+that cycle. An expansion thus takes ``2 * WAYS`` cycles (8 at ``WAYS = 4``)
+and gives up to ``2 * (WAYS - 1)`` candidates. The walk ends before the next
+answer can arrive, at least ten cycles after the next read is issued, so the
+answer register holds the entries for the whole walk.
+
+Each candidate is registered, in eight copies that each serve twelve rows to
+keep its fanout off the compare, and is then tested against every recorded
+node in one cycle. It is written at the table's tail in the same cycle, and
+the tail advances only when the candidate is new, so a duplicate is
+overwritten by the next candidate. A full table has no tail, so nothing more
+is written.
+
+The search ends in one of two ways:
+
+* An expanded node other than a root has a free slot. It is the destination,
+  and the search succeeds.
+* Every recorded node has been expanded, with no read in flight and no
+  candidate left to test. The search fails, and the entry goes to the lowest
+  free stash entry, or the insert ends as ``FULL``.
+
+The second condition matters when the table never fills. In a class of length
+64 the 32 index bits are linear functions of the 76 bits of the masked key, so
+at least 2\ :sup:`44` keys share every set of four buckets. With nine of them
+inserted, no expansion yields a new node, and only this condition ends the
+search.
+
+A slot whose entry is uncorrectable counts as occupied. It gives no
+candidates, is never moved, and the first one met is reported in the response.
+
+Replay
+~~~~~~
+
+A successful search is replayed from the destination back to the root. Each
+move re-reads the parent's bucket, because the node table holds places and not
+entries, and writes the re-encoded entry of the parent's slot into the child's
+free slot. Only then is the parent's slot overwritten, by the next move or, at
+the root, by the new entry. A key present before the insert is therefore found
+by every lookup during and after it, at one place or at two places with the
+same index. Re-encoding a moved entry also removes a corrected single error.
+
+Stash and refill
+~~~~~~~~~~~~~~~~
+
+The stash holds four entries per class in flops. A stash write takes effect at
+E6, the stage that compares the stash. After a delete that cleared a table
+slot, the sequencer tries every valid stash entry of the class once, in entry
+order. It reads the entry, searches its key to learn its buckets, writes it to
+the first free slot, and only then clears the stash entry. The delete's
+response is written after the refill.
+
+Table writes
+~~~~~~~~~~~~
+
+A default write reads the word in one slot, holds it in the top with one entry
+replaced, and writes it back in the next slot. The sequencer starts no other
+default write until ``tbl_rvalid`` has returned. Records are encoded in the
+update partition, with the command's flips applied, and written at the
+next-hop stage of the slot.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Setup uncertainty
+     - Registers
+   * - ``core_clk``
+     - 1.000 ns
+     - 10.000 ns
+     - 3% of period
+     - Everything except the register domain
+   * - ``reg_clk``
+     - 5.000 ns
+     - 10.000 ns
+     - 3% of period
+     - APB port, staging registers, FIFO write side of commands and read
+       side of responses, in ``lpm_update`` only
+
+Hold uncertainty is 10 ps for both clocks. The clocks are asynchronous.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is inside ``lpm_update``. The FIFO pointers cross in Gray code,
+into the core domain through three-flop synchronisers and into the register
+domain through two-flop synchronisers. The flush request and acknowledge and
+the core-ready level cross the same way. Every synchroniser is an ``lpm_sync``.
+A crossing path is bounded to 1.0 ns of data delay and has no hold check. The
+bound keeps the bits of a Gray pointer within one core period of each other,
+and a pointer steps at most once per cycle of its own clock.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low. Each is
+synchronised in its own domain and stretched to at least 16 cycles of that
+domain after the pin rises. Every register takes a synchronous reset, because
+no ASAP7 scan flop has an asynchronous reset. The top drives the partitions'
+``core_rst_n`` from a register, and each partition registers it once more, so
+the partitions enter and leave reset after the top. ``lk_ready`` is cleared
+from the synchroniser's output, not from the stretched reset, so that it falls
+at the fourth edge that samples the low pin (Raiatea-LPM interface, section
+Core reset).
+
+A pointer that jumps several Gray steps in one edge cannot be synchronised, so
+a reset of one domain alone is turned into a flush handshake. The domain in
+reset holds a flush request level during its reset and after it, until the
+other side's acknowledge arrives. The other side stops using both FIFOs, clears
+its own pointers and pointer synchronisers, raises its acknowledge and holds it
+while the request is high. Neither side uses a FIFO while its own request or
+the other side's request or acknowledge is open. The core domain also sends a
+core-ready level, low from its reset until ``tbl_ready``, which the register
+side shows in ``STATUS`` and uses to refuse pushes.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core domain
+     - Register domain
+   * - Core
+     - Lookup pipeline emptied, results in flight dropped, tables
+       reinitialised, lengths and counters reset, the running command
+       abandoned, core-side pointers cleared. ``lk_ready`` low until the
+       initialisation ends.
+     - Flushes both FIFOs on request, core ready low. Pushes complete with
+       ``reg_pslverr`` until the flush is acknowledged and the core is ready.
+       ``CMD0`` to ``CMD3`` are kept.
+   * - Register
+     - Stops fetching commands and writing responses, clears its pointers,
+       acknowledges. A started command completes and its response is dropped.
+       Lookups and ``lk_ready`` are not affected.
+     - ``reg_pready`` low during the reset. Staging registers zero, both
+       FIFOs empty. Pushes complete with ``reg_pslverr`` until the
+       acknowledge returns.
+
+The core's flush request is held until the register side acknowledges, so even
+a 2 ns pulse on ``core_rst_n`` reaches the 200 MHz register domain.
+
+The root clock gates are forced open while their partition is in reset. The
+enable register is on the free-running branch and loads 1 while the reset is
+asserted, so every gated register sees the reset edges after power-up or scan
+shift.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+Every level has one ``lpm_clkgate`` (an ``ICGx2`` cell) at the root of its
+``core_clk`` tree, with the test enable tied to ``scan_en``. In a partition it
+is the first cell after the clock pin. In the top it gates every stage behind
+stage 0. Its enable register stands next to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Level
+     - Free-running branch
+     - Gate enable
+   * - ``lpm_class``
+     - Input stage (``cfg_len`` included), reset register, enable register
+     - The enable register or either valid bit of the input stage. The
+       register holds the valid bits of stages 1 to 6, initialisation busy
+       and reset.
+   * - ``lpm_update``
+     - Enable register, reset register, input registers of ``uq_grant``,
+       ``ua_valid``, ``tbl_rvalid`` and ``tbl_ready``, the command fetch
+       state, core-side FIFO pointers and their synchronisers, flush
+       handshake, command-open and response-drop flags
+     - The enable register: sequencer busy, a command waiting, a command
+       open, flush busy, ``tbl_ready`` not yet seen. Reset sets it.
+   * - ``lpm_top``
+     - Stage 0, slot counter, ``lk_ready``, reset logic, initialisation,
+       enable register
+     - The enable register: ``lk_valid`` at the pin, ``uq_valid`` and
+       ``tbl_valid`` of the update partition, the valid bits of stage 0 and
+       of every stage behind it, a pending default write, initialisation,
+       reset
+
+In a class the input stage's valid bits reach the gate through an OR as well
+as through the enable register. The gate therefore opens for the edge after
+E1, and the pins stay free of logic. An update slot without an operation does
+not open a class's gate. In the top ``lk_valid`` at the pin feeds the enable
+register, so the gate opens for E1. It is taken without ``lk_ready`` to keep
+the wide load enables off this path, so a refused request opens the gate for
+one cycle only. The register-domain logic is not gated.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is high by
+case analysis and both clock ports carry the 100 MHz shift clock. Every port
+then has 4.0 ns in and out.
+
+Scan flops are ASAP7 ``SDFH`` cells (inverting output, no reset). The flow
+swaps them in after the floorplan and stitches the chains by location after a
+first global placement. A chain never mixes clocks and never ends on the first
+stage of a synchroniser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Level
+     - Chains
+     - Contents
+   * - ``lpm_class``
+     - 2
+     - ``core_clk``
+   * - ``lpm_update``
+     - 2
+     - Chain 0 ``core_clk``, chain 1 ``reg_clk``
+   * - ``lpm_top``
+     - 10
+     - Chain ``2k + j`` is the top's own flops followed by chain ``j`` of
+       ``u_class<k>``. Chain 8 is top flops followed by the update
+       partition's chain 0, and chain 9 is the update partition's chain 1.
+
+Floorplan
+---------
+
+The sizes below are estimates, derived from the macro sizes of the LEF views
+and the planned cell counts. They take an average cell area of 0.14 um² in the
+class partitions and the top (about 12% flops at 0.36 um² as ``SDFHx1``, and
+logic at about 0.11 um²) and 0.155 um² in the update partition, which holds
+more flops. The floorplan scripts size every level from its synthesized
+netlist with scan flops, add 8% for taps, repair buffers and the scan-enable
+tree, and snap each partition's die to 1.728 um in x and 2.16 um in y, so that
+it lands on the top's tracks. The measured sizes replace these figures.
+
+Class partition
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Estimate
+   * - Standard cells, 24,000 x 0.14 um² plus 8%
+     - 3,630 um²
+   * - SRAMs, 8 x 16.72 x 84.0 um
+     - 11,236 um²
+   * - Core at 52% utilisation
+     - 28,590 um²
+   * - Core height, at least two SRAMs (168 um), near square
+     - 177.1 um
+   * - Core width
+     - 161.6 um
+   * - Two logic channels, (161.6 - 4 x 16.72) / 2
+     - 47.3 um each
+   * - Die, with a 2.16 um margin on every side, snapped
+     - 165.9 x 181.4 um
+
+The eight SRAMs stand in four columns of two, one column per way, with slot 0
+below slot 1. Seen from the partition's own frame, with the spine to the east,
+the columns are A, B, C and D from west to east. A and D stand at the core
+edges, so that no short rows lie outside them, and B and C stand back to back
+in the middle. Every column turns its pins toward its logic channel, so A and
+C are mirrored about the y axis. The channel between A and B holds the read
+registers, correction and compare of ways 0 and 1. The channel between C and
+D holds those of ways 2 and 3, together with the input stage, hash, stash,
+hit select and output stage. Each channel pulls about 390 read bits from its
+four SRAMs, and its standard-cell density is only about 22% (estimate), which
+leaves room for that wiring. The SRAMs keep a 2.16 um halo free of rows.
+
+Every pin is on the spine-facing edge, on M6, which passes over column D. The
+404 signal pins need about 52 um of edge at two tracks per pin, and the clock
+pin stands at mid-height.
+
+Update partition
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Estimate
+   * - Standard cells, 18,000 x 0.155 um² plus 8%
+     - 3,010 um²
+   * - FIFO RAMs, 2 x 8.36 x 28.0 um
+     - 468 um²
+   * - Core at 55% utilisation, near square
+     - 6,330 um²
+   * - Die, with a 2.16 um margin on every side, snapped
+     - 84.7 x 82.1 um
+
+The two FIFO RAMs stand back to back at the middle of the north edge, under
+the register port. Each turns its pins outward to the rows beside it, where
+the APB logic above and the sequencer below meet it. The pins stand on the
+edges by interface: the register port and ``reg_clk`` on the north edge,
+operations and settings (``uq_``, ``cfg_``) on the west edge, answers
+(``ua_``) on the east edge, and the table port, ``core_clk``, the resets and
+the scan ports on the south edge.
+
+Top
+~~~
+
+The four class partitions stand in a 2 by 2 group with a vertical spine
+between the two columns: ``u_class0`` south-west, ``u_class1`` north-west,
+``u_class2`` south-east and ``u_class3`` north-east. Every class faces the
+spine, so the east copies are mirrored about the y axis. The update partition
+sits at the north end of the spine. The spine south of it holds the
+default-table SRAM, with its pins turned west, and stage 0, the merge, the
+answer register, the ``tbl_`` logic and the ``core_clk`` trunk. The east band
+holds the flight register, the two next-hop SRAMs, the tag delay line and the
+result stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Estimate
+   * - Spine, update partition plus two 8.64 um gaps
+     - 102.0 um
+   * - Group width, 165.9 + 102.0 + 165.9 um
+     - 433.7 um
+   * - Partition tops, 8.64 um edge band, two classes and a gap
+     - 380.2 um
+   * - Core top, partition tops plus 8.64 um
+     - 388.8 um
+   * - Die height, core top over 92%, snapped up to 8.64 um
+     - 423.4 um
+   * - Die width at 1.6 to 1, snapped up to 1.728 um
+     - 677.4 um
+   * - East band, die width less group and edge band
+     - 235.0 um
+   * - Top's own cells and macros, 1,810 + 9,567 um²
+     - 11,380 um²
+   * - Area outside the partitions, 286,770 less 127,350 um²
+     - 159,430 um²
+
+The height is set by two class partitions and the northern 8% that stays free,
+and the width follows from the 1.6 to 1 outline, so the top's own utilisation
+is only about 7% (estimate). Its spare area holds spare cells and decap.
+Channels between partitions are 8.64 um, within the 10 um limit.
+
+The key pins stand on the west edge within 40 um of the middle of the channel
+between the two west partitions, and the key reaches stage 0 at the spine
+through that channel. Stage 0 is central to the four class pin groups and
+below the update partition. The merged result leaves through the channel
+between the two east partitions to the east band. The two next-hop SRAMs stand
+side by side in the middle of the band at mid-height, both facing a 34.56 um
+channel between them that holds their read registers and the correction. The
+result pins stand on the east edge within 40 um of mid-height. Each
+register-port pin stands on the north edge straight above the matching pin of
+the update partition, and ``core_clk``, ``core_rst_n``, ``scan_en`` and the
+scan ports stand on the south edge under the spine.
+
+No partition or macro lies in the northern 8% of the height (33.9 um of
+423.4 um), and the core ends below it. The short revision moves the north
+edge south by that much, to 389.5 um (estimate), and keeps the partitions at
+the same coordinates from the south-west corner. The die height is a variable
+of the top's scripts. The short revision takes its west, east and south pins
+from the base revision's pin placement, and its north pins keep their order
+and x positions because they follow the update partition. Only the top is
+rebuilt, from its floorplan on, with the frozen RTL and the signed-off
+partitions.
+
+Power grid
+----------
+
+Each partition builds its grid on M1 to M6 and exports its M6 straps as pins:
+M1 and M2 rails along every row, M5 straps every 5.4 um and M6 straps every
+5.4 um. The SRAMs' M4 supply bars join the M5 straps above them. The top adds
+the same rails and straps in its own area and M7 straps every 10.8 um over the
+whole die, which join the partitions' M6 pins at every crossing. The top's supplies are
+fed at the crossings of its M7 straps with the DPU's M8 straps, taken as 40 um
+apart. The static IR analysis uses those crossings as point sources and never
+whole straps.
+
+The 3% drop allowed on each rail (18.9 mV at 0.63 V) is shared out because the
+drops of the levels add: 2.0% (12.6 mV) for the top, from its feed points to
+the partition pins and its own cells, and 1.0% (6.3 mV) for each partition,
+from its M6 pins to its cells and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 18 18
+
+   * - Level
+     - Macro power (specification)
+     - Standard-cell power (estimate)
+     - Current (estimate)
+     - Drop allowed
+   * - ``lpm_class``
+     - 16 mW (8 x 2 mW)
+     - 8 mW
+     - 38 mA
+     - 6.3 mV
+   * - ``lpm_update``
+     - 1 mW (2 x 0.5 mW)
+     - 7 mW
+     - 13 mA
+     - 6.3 mV
+   * - ``lpm_top``, own
+     - 9 mW (3 mW + 2 x 3 mW)
+     - 3 mW
+     - 19 mA
+     -
+   * - ``lpm_top``, total through its grid
+     - 74 mW
+     - 42 mW
+     - 184 mA
+     - 12.6 mV
+
+The standard-cell power takes about 2 uW per clocked flop at 1 GHz (clock pin
+energy of the Liberty views plus the local clock tree) and a quarter more for
+data switching. The class holds about 3,300 flops, the update partition about
+2,700, all clocked during a search, and the top about 1,200 (estimates).
+Currents are taken at 0.63 V.
+
+Clock plan
+----------
+
+``core_clk`` enters on the south edge at the spine. Its trunk runs up the
+spine to the update partition, with branches to the clock pins of the four
+class partitions at mid-height of their spine-facing edges, to the update
+partition's south edge, to the spine logic, and east through the channel
+between the east partitions to the east band. The trunk feeds the partition
+clock pins, stage 0 and the other free-running registers of the top directly,
+and the top's stages behind stage 0 through the top's own root gate. Inside
+each partition the clock pin feeds the root gate first and the tree behind it.
+``reg_clk`` enters on the north edge and runs only to the update partition's
+north edge.
+
+The partitions' timing models carry their measured insertion delay, and the
+top balances its own registers against the partition clock pin plus that
+delay. Clock nets route on M4 and above.
+
+Budgets
+-------
+
+Every figure in this section is an allocation that a level is held to. Values
+marked as estimates are expected results and are replaced by measured ones.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Limit
+     - Planned
+     - Measured
+   * - Lookup latency, accepted to ``rs_valid``
+     - 16 cycles
+     - 12 cycles
+     - not yet measured
+   * - Sustained lookup rate
+     - 875 M/s
+     - 875 M/s (7 in 8 cycles)
+     - not yet measured
+
+The four spare cycles of latency are not used by the plan. The testbench
+reports both figures from the sustained workload run.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table:: Block ports (``func``)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - External delay
+     - Left inside the block
+   * - ``lk_valid``, ``lk_key``, ``lk_tag``
+     - 450 ps in
+     - 520 ps to stage 0, including setup
+   * - ``lk_ready``, ``rs_*``
+     - 400 ps out
+     - 570 ps from the clock
+   * - ``reg_*``
+     - 2.0 ns in and out
+     - 2.85 ns
+   * - ``core_rst_n``, ``reg_rst_n``
+     - asynchronous
+     - 1.0 ns of data delay to the synchroniser
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 450 ps in, 400 ps out
+     - 520 ps, 570 ps
+
+External drivers are ``BUFx4_ASAP7_75t_R`` and loads are 10 fF.
+
+A partition output reaches its pin within 160 ps of the clock edge, and an
+input pin reaches its first register within 160 ps, setup included. The
+partition constraints therefore set 810 ps of external delay on every core
+port (1,000 less 30 less 160), since the timer charges the uncertainty once
+itself. The update partition's APB ports are the exception. Their budget is the block's
+2.0 ns plus 300 ps for the top's wires from the north pins, so 2.3 ns stands
+outside the partition.
+
+.. list-table:: Path between two partitions through the top's wires
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - Launching partition, clock to pin
+     - -160
+   * - Capturing partition, pin to register and setup
+     - -160
+   * - Skew between the two registers
+     - -100
+   * - OCV on the unshared clock paths (5% of about 500 ps on each side)
+     - -50
+   * - Top's wires and repeaters
+     - 500
+
+A path from a partition to a top register, or from a top register into a
+partition, keeps the same lines with one partition side, which leaves 660 ps
+for the top's register, logic and wires. The merge at E8 and stage 0 at E0 use
+this. Each level meets its own budget, and flat timing across the levels at
+both corners decides.
+
+Clocks
+~~~~~~
+
+.. list-table:: ``core_clk`` insertion delay at SS, port to every register and macro clock pin
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Top, port to each partition clock pin
+     - 250
+   * - Partition, clock pin to its registers, root gate included
+     - 300
+   * - Margin
+     - 45
+   * - Total
+     - 595
+
+.. list-table:: ``core_clk`` skew, all levels flat
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Inside a partition
+     - 40
+   * - Between partition clock pins
+     - 30
+   * - Margin
+     - 30
+   * - Total
+     - 100
+
+The root gate sits between the partition clock pin and the partition's tree,
+so it is clocked about 280 ps before the registers behind it, while the
+registers that drive its enable are clocked with them. The enable therefore
+has less than a cycle.
+
+.. list-table:: Root gate enable, register to gate (estimates)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 1,000
+   * - Gate clocked earlier than the enable register (300 less about 20)
+     - -280
+   * - Setup uncertainty
+     - -30
+   * - OCV on the 280 ps unshared path, 5%
+     - -15
+   * - Enable register clock to output, ``DFFHQNx1`` at SS
+     - -100
+   * - Enable setup, ``ICGx2`` at SS
+     - -70
+   * - Left for the class's OR and the wire to the gate
+     - 505
+
+The logic that feeds the enable register is an ordinary path between
+registers of the same tree. Only the class's OR may stand between the
+registers and the gate.
+
+Power and cells
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Limit
+     - Plan
+   * - Static IR drop per rail
+     - 3%
+     - 2.0% top, 1.0% partition
+   * - SLVT share of cells
+     - 32%
+     - At each level and in total
+   * - Idle standard-cell power over full load
+     - 15%
+     - About 7% (estimate)
+
+Synthesis and timing repair choose among the regular, low and super-low
+threshold cells, and synthesis reports the share of each. The known long
+stages are the class's correction and compare (E5 and E6) and the update
+partition's candidate test. They hold about 24% of a class's cells and about
+10% of the update partition's (estimates), so timing alone should need less
+SLVT than the 32% allowed. A level that exceeds it has SLVT cells restricted
+to those stages.
+
+Idle means clocks running with no lookup and no command. Full load means
+lookups at 875 M/s. Both are taken at the typical corner. With the root gates
+closed, the clock reaches only the free-running branches:
+
+.. list-table:: Idle ratio (estimate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Flops clocked at full load
+     - Flops clocked when idle
+   * - Four class partitions
+     - 4 x 3,300
+     - 4 x 200
+   * - Update partition
+     - 150
+     - 150
+   * - Top
+     - 1,200
+     - 300
+   * - Power at about 2 uW per clocked flop, plus data and the trunk
+     - about 37 mW
+     - about 2.8 mW
+
+The ratio is about 7%. Without the top's own gate it would be about 12%. Idle
+power, full-load power and their ratio are measured by a project script from
+the activity of the sustained workload run and of an idle run.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Skew, insertion delay, utilisation, SLVT share, the idle ratio and flat timing
+across the levels are measured by the project's own scripts, because sign-off
+counts one level at a time. None of them has been measured yet.
