@@ -10,6 +10,8 @@ BUILD := build
 include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: all synth place check bench mutants early signoff-function floorplan-check clean-signoff
 

@@ -1,0 +1,18 @@
+# Checks of the netlists outside sign-off
+
+VT_LEVELS := lpm_class lpm_update lpm_top
+VT_STAGES := final eco detail_route global_route cts place scan_stitch synth
+latest_level_netlist = $(or $(firstword $(wildcard $(foreach stage,$(VT_STAGES),$(BUILD)/$(1)/$(stage)/$(1).v))),$(BUILD)/$(1)/synth/$(1).v)
+
+.PHONY: vt-share vt-share-over
+
+# SLVT share of each level and of the whole block
+vt-share:
+	@python3 scripts/vt_share.py $(foreach level,$(VT_LEVELS),$(call latest_level_netlist,$(level))) \
+	  --report $(BUILD)/lpm_top/checks/vt_share.txt
+
+# The check must fail on a netlist over the limit
+vt-share-over:
+	@if python3 scripts/vt_share.py tests/cases/vt_share_over.v; then \
+	  echo "vt-share passed a netlist over the limit"; exit 1; fi
+	@echo "vt-share failed the netlist over the limit as expected"
