@@ -1,0 +1,163 @@
+Test plan
+=========
+
+The top-level testbench (``tb/lpm_tb.sv``) drives ``lpm_top`` only at its ports
+and judges every result against the reference model (``model/lpm_model.sv``).
+Both were written from the Raiatea-LPM interface specification, not from the
+RTL. The model holds the class tables, the stashes, the class lengths, the
+defaults, the next-hop records and the counters, and it runs every command to
+its exact response, kick-out search and replay included. The hash rows of the
+RTL's hash package are the only constants that it takes from the RTL, because
+the specification names them.
+
+How the bench judges the design
+-------------------------------
+
+The bench drives and samples the lookup ports at the falling edge of
+``core_clk``. It drives the register port at the falling edge of ``reg_clk``
+and samples it 0.2 ns before the rising edge. ``reg_clk`` runs at 5 ns with a
+phase offset of 1.3 ns. Each run starts with both resets low, and it ends with
+``BENCH PASS``, or prints ``BENCH FAIL`` and stops at the first ``$error``.
+
+The checks below apply in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Rule applied by the bench
+   * - Lookup result
+     - ``rs_tag``, ``rs_hit``, ``rs_nexthop`` and ``rs_error`` equal the model's
+       result, in acceptance order, exactly 12 cycles after acceptance.
+   * - Lookups beside commands
+     - A lookup accepted while commands are in flight may see the state after
+       any prefix of them, from the last command whose response was read to
+       the last one pushed.
+   * - ``lk_ready``
+     - Once initialised, it is low for exactly one cycle in eight.
+   * - Core reset
+     - ``lk_ready`` is low 4 edges after ``core_rst_n`` falls, and no result
+       appears from then until a new lookup's. ``lk_ready`` rises between
+       2,064 and 2,200 cycles after ``core_rst_n`` rises.
+   * - Response
+     - All 64 bits equal the model's response, in push order.
+   * - APB transfer
+     - ``reg_pready`` is high in every access phase outside a register reset,
+       and read data is zero whenever ``reg_pslverr`` is high.
+   * - Register reset
+     - No transfer completes at the first 16 ``reg_clk`` edges after
+       ``reg_rst_n`` rises, nor more than 4 edges after it falls, and
+       ``reg_pready`` stays low for 24 edges at most after the rise.
+   * - ``STATUS``
+     - It never shows more responses waiting than commands outstanding, and a
+       push made where it shows room is taken.
+
+Runs
+----
+
+You select a run with ``+test=NAME``. The random run also takes ``+seed=N``,
+and every run takes ``+period_ns`` for the core clock period (1.0 by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - What it covers
+     - Review findings and cases
+   * - ``workload``
+     - Routes in all four classes, defaults and records, then a lookup offered
+       in every one of 8,192 cycles beside a stream of inserts and deletes,
+       then 2,048 idle cycles. It prints ``lookup_mps``, ``latency_cycles``
+       and the window times used for power.
+     - Throughput and latency
+   * - ``kickout``
+     - Nine /64 keys that share all four buckets. Eight are inserted and the
+       ninth is stashed after a search of four nodes, and commands follow it.
+       Then 37 keys planned into 16 buckets give moves of one, two and three
+       entries, four stashed keys and ``FULL``, with lookups of every key
+       running. Last, a tree of 96 full buckets in the /48 class makes one more
+       key's search record 96 nodes and drop later, empty candidates, so the
+       key is stashed.
+     - A kick-out search that runs out of new buckets before 96 nodes, and
+       one that reaches 96
+   * - ``delete``
+     - Deletes, a repeated delete, a missing key, a delete by a key that
+       differs below the class length, re-inserts, a delete that refills from
+       the second stash entry while the first has no room, and a delete of a
+       stash entry.
+     - Stash refill
+   * - ``defaults``
+     - Two defaults in one 256-bit word with all sixteen entries checked by
+       lookups, overwrites and invalidation, class hits over defaults, sixteen
+       back-to-back default writes to one word under lookups, and VRF 0x000
+       and 0xFFF.
+     - R4
+   * - ``ecc``
+     - Single errors at data, key, valid and check positions of an entry,
+       double errors that hide an entry, ``rs_error`` by class length and by
+       the equal-length rule, an error in the valid bit, a double error met by
+       a kick-out search (not moved, and reported in the ``ue`` fields),
+       ``CLEAR_SLOT``, single and double errors in records, flip positions
+       beyond the code word, and injection into the stash and into a missing
+       key.
+     - R6
+   * - ``core_reset``
+     - A 10 ns and a 2 ns core reset with lookups and commands running. It
+       checks that lookups are dropped, that a lookup is taken in the first
+       cycle ``lk_ready`` is high, a push in the first register cycle after
+       the pulse, refused pushes until the core is ready, and cleared tables,
+       counters and class lengths.
+     - R5, access after a reset
+   * - ``reg_reset``
+     - A register reset with a burst of commands waiting and lookups running,
+       whose ``lk_ready`` pattern and results must not change. An access is
+       held through the reset and others follow it at once, and the commands
+       that ran are found by search. Then a register reset with updates idle
+       must complete its flush.
+     - R5, a register reset alone must not stop lookups, a register reset
+       with updates idle
+   * - ``idle_gate``
+     - Single lookups after 8 to 23 idle cycles, so at every slot phase, and
+       single inserts, searches, deletes and table writes after idle cycles.
+     - R1
+   * - ``macros``
+     - Write, overwrite and clear of a class entry, a default word and a
+       next-hop record in each 2048x39 macro, 74 commands and responses
+       through both FIFOs, unlisted offsets, writes to read-only registers and
+       staging read-back.
+     - R3
+   * - ``fifo_full``
+     - Pushes without pops until 32 commands wait and 64 responses are held,
+       refused pushes that change nothing, pops that never wait, and a drain of
+       every response in order.
+     - Pushes to a full command FIFO with a full response FIFO
+   * - ``random``
+     - 320 random commands of every kind, bad ones included, with lookups
+       offered in 60% of cycles, a length change of an empty class, and a
+       family of colliding keys.
+     - All commands
+
+R2 is covered when the sign-off gate-level runs start every run from random
+register and memory contents. R7 and R8 are timing findings, covered by the
+flat timing run and by the placed timing of ``lpm_update``, not by the bench.
+
+Readings of the specification
+-----------------------------
+
+The specification leaves a few points open, and the bench reads them as
+follows.
+
+* A response carries the location of the slot or stash entry that its command
+  found, wrote or cleared. This holds for ``INSERTED`` without moves,
+  ``STASHED``, ``IN_STASH`` and ``CLEAR_SLOT``. ``INJECT_ENTRY`` carries no
+  index, and a ``BAD_COMMAND`` counts as a completed command in counter 0.
+* A push that completes within 30 ns of the ``core_rst_n`` fall may be taken,
+  because the register side learns of the reset through a synchroniser. Such a
+  command must be dropped by the flush and give no response.
+* A transfer held in its access phase through a register reset completes in
+  the first cycle after it, but its data is not judged, because its setup
+  phase fell in the reset.
+* With both FIFOs full the design must have taken 96 to 98 commands, since
+  the sequencer may hold a command that waits for room in the response FIFO.
