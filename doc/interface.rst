@@ -227,7 +227,14 @@ refused.
 
 ``STATUS`` fields follow the FIFOs through synchronisers, so they can lag by a
 few register cycles. They never report more room or more responses than there
-are.
+are. The response FIFO holds 64 responses. If software pops nothing, the block
+takes between 96 and 98 commands before it refuses pushes, depending on where
+the command being run stands.
+
+The register side learns of a core reset through synchronisers. A push that
+completes up to 30 ns after ``core_rst_n`` falls can therefore still complete
+without ``reg_pslverr``. Such a command is dropped by the flush and produces no
+response.
 
 Commands
 --------
@@ -379,8 +386,12 @@ Instead, for ``READ_RECORD`` bit 8 is high when the record had an
 uncorrectable error and bit 9 when a single error was corrected, and bits
 63:32 hold the corrected record (the uncorrected data bits after an
 uncorrectable error). Fields that a command does not set are zero.
-``CLEAR_SLOT`` reports the slot it cleared as its location, and
-``INJECT_ENTRY`` that returns ``IN_STASH`` reports the stash entry.
+
+A response carries the location that its command found, wrote or cleared:
+``INSERT`` the slot or stash entry that now holds the key, ``DELETE`` and
+``SEARCH`` the entry found, ``CLEAR_SLOT`` the slot it cleared, and
+``INJECT_ENTRY`` the entry it rewrote or, with ``IN_STASH``, the stash entry.
+``INJECT_ENTRY`` reports no index.
 
 .. list-table::
    :header-rows: 1
