@@ -74,6 +74,7 @@ module lpm_sequencer
   // command fields
   logic [3:0]                  opcode;
   logic [1:0]                  class_number;
+  logic [LEN_BITS-1:0]         class_length;
   logic                        default_valid;
   logic [INDEX_BITS-1:0]       index;
   logic [FLIP_BITS-1:0]        flip_a;
@@ -289,10 +290,20 @@ module lpm_sequencer
     end
   end
 
+  // select the class length by constant slices, which every reader of the RTL sizes alike
+  always_comb begin
+    class_length = cfg_len[LEN_BITS-1:0];
+    for (int c = 1; c < CLASSES; c++) begin
+      if (class_number == 2'(c)) begin
+        class_length = cfg_len[c * LEN_BITS +: LEN_BITS];
+      end
+    end
+  end
+
   // mask the command key by the class length
   lpm_key_mask u_key_mask (
     .key    (key),
-    .len    (cfg_len[class_number * LEN_BITS +: LEN_BITS]),
+    .len    (class_length),
     .masked (masked_now)
   );
 
@@ -657,7 +668,11 @@ module lpm_sequencer
                 state <= S_WAIT;
               end
               CMD_SET_LENGTH: begin
-                cfg_len[class_number * LEN_BITS +: LEN_BITS] <= index[LEN_BITS-1:0];
+                for (int c = 0; c < CLASSES; c++) begin
+                  if (class_number == 2'(c)) begin
+                    cfg_len[c * LEN_BITS +: LEN_BITS] <= index[LEN_BITS-1:0];
+                  end
+                end
                 state <= S_RESPOND;
               end
               CMD_READ_COUNTER: begin
