@@ -77,11 +77,15 @@ and every run takes ``+period_ns`` for the core clock period (1.0 by default).
        ninth is stashed after a search of four nodes, and commands follow it.
        Then 37 keys planned into 16 buckets give moves of one, two and three
        entries, four stashed keys and ``FULL``, with lookups of every key
-       running. Last, a tree of 96 full buckets in the /48 class makes one more
+       running. Then a tree of 96 full buckets in the /48 class makes one more
        key's search record 96 nodes and drop later, empty candidates, so the
-       key is stashed.
-     - A kick-out search that runs out of new buckets before 96 nodes, and
-       one that reaches 96
+       key is stashed. Last, one slot is freed at nodes 34, 43 and 35 of that
+       tree in turn, and a key with the same buckets replays from there. Node
+       43 is reached through slot 0, and no destination's parent is the node
+       before it. Every key of the tree is looked up after each replay and
+       the buckets of its path are searched.
+     - A kick-out search that runs out of new buckets before 96 nodes, one
+       that reaches 96, and replays from deep nodes
    * - ``delete``
      - Deletes, a repeated delete, a missing key, a delete by a key that
        differs below the class length, re-inserts, a delete that refills from
@@ -92,23 +96,30 @@ and every run takes ``+period_ns`` for the core clock period (1.0 by default).
      - Two defaults in one 256-bit word with all sixteen entries checked by
        lookups, overwrites and invalidation, class hits over defaults, sixteen
        back-to-back default writes to one word under lookups, and VRF 0x000
-       and 0xFFF.
+       and 0xFFF. Then one key in all four classes under class lengths that
+       rise with the class number (15, 31, 47, 63), are equal (64) and fall
+       (56, 40, 24, 8), looked up with variants that only the shorter classes
+       match, while the classes are deleted one by one. Every class outranks
+       every other in some lookup, and every bit of every length is set.
      - R4
    * - ``ecc``
      - Single errors at data, key, valid and check positions of an entry,
        double errors that hide an entry, ``rs_error`` by class length and by
        the equal-length rule, an error in the valid bit, a double error met by
-       a kick-out search (not moved, and reported in the ``ue`` fields),
+       a kick-out search in slot 0 and in slot 1 of a bucket that is not a
+       root (not moved, and reported in the ``ue`` fields),
        ``CLEAR_SLOT``, single and double errors in records, flip positions
        beyond the code word, and injection into the stash and into a missing
        key.
      - R6
    * - ``core_reset``
-     - A 10 ns and a 2 ns core reset with lookups and commands running. It
-       checks that lookups are dropped, that a lookup is taken in the first
-       cycle ``lk_ready`` is high, a push in the first register cycle after
-       the pulse, refused pushes until the core is ready, and cleared tables,
-       counters and class lengths.
+     - A 10 ns, a 2 ns and a 2,400-cycle core reset with lookups and commands
+       running. It checks that lookups are dropped, that a lookup is taken in
+       the first cycle ``lk_ready`` is high, a push in the first register
+       cycle after the pulse, refused pushes until the core is ready, and
+       cleared tables, counters and class lengths. While the long reset is
+       held, pushes are refused and ``STATUS`` shows the core not ready,
+       also across a register reset inside it, and ``lk_ready`` stays low.
      - R5, access after a reset
    * - ``reg_reset``
      - A register reset with a burst of commands waiting and lookups running,
@@ -126,7 +137,11 @@ and every run takes ``+period_ns`` for the core clock period (1.0 by default).
      - Write, overwrite and clear of a class entry, a default word and a
        next-hop record in each 2048x39 macro, 74 commands and responses
        through both FIFOs, unlisted offsets, writes to read-only registers and
-       staging read-back.
+       staging read-back. Nine keys with shared buckets fill every way and
+       slot and one stash entry of each class (class 3 at length 58), with
+       index 0xFFF and then 0x000, and the records one index bit away are
+       written. A record write must leave the same word of the other
+       2048x39 macro unchanged.
      - R3
    * - ``fifo_full``
      - Pushes without pops until 32 commands wait and 64 responses are held,
@@ -161,3 +176,21 @@ follows.
   phase fell in the reset.
 * With both FIFOs full the design must have taken 96 to 98 commands, since
   the sequencer may hold a command that waits for room in the response FIFO.
+
+Cases the ports cannot show
+---------------------------
+
+Some behaviour cannot be produced or told apart at the ports, so no run
+tests it.
+
+* A code word with a parity error and a syndrome that names no position
+  needs at least three inverted bits. ``WRITE_RECORD`` and ``INJECT_ENTRY``
+  invert at most two, and one inverted bit always gives a syndrome that
+  names a data bit, a check bit or the overall parity bit, so this case of
+  the uncorrectable flag is never met.
+* The register side learns of a core reset and of the flush handshake
+  through synchronisers. A shift of a few cycles in when the core enters
+  reset, or in how long the handshake takes, stays inside the 30 ns and the
+  few tens of cycles that the specification allows, so it is not judged.
+* Whether the update partition's clock is gated while idle shows only in
+  power, which the idle window of the workload run measures.
