@@ -1,4 +1,4 @@
-# Layout stages, floorplan to detailed placement
+# Layout stages, floorplan to GDS
 
 LAYOUT_EXE ?= laypnr
 LAYOUT_THREADS := 4
@@ -6,7 +6,9 @@ PICTURE_EXE ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_ROOT := $(abspath $(BUILD))
 
-LAYOUT_STAGES := floorplan taps grid scan_swap global_place scan_stitch place
+LAYOUT_STAGES := floorplan taps grid scan_swap global_place scan_stitch place \
+  cts global_route detail_route eco final
+PYTHON_EXE ?= python3
 
 # Stage scripts
 stage_script_floorplan := flow/floorplan.tcl
@@ -16,6 +18,11 @@ stage_script_scan_swap := flow/scan_swap.tcl
 stage_script_global_place := flow/global_place.tcl
 stage_script_scan_stitch := flow/scan_stitch.tcl
 stage_script_place := flow/place.tcl
+stage_script_cts := flow/cts.tcl
+stage_script_global_route := flow/global_route.tcl
+stage_script_detail_route := flow/detail_route.tcl
+stage_script_eco := flow/eco.tcl
+stage_script_final := flow/final.tcl
 
 # Stage order
 stage_before_taps := floorplan
@@ -24,12 +31,29 @@ stage_before_scan_swap := grid
 stage_before_global_place := scan_swap
 stage_before_scan_stitch := global_place
 stage_before_place := scan_stitch
+stage_before_cts := place
+stage_before_global_route := cts
+stage_before_detail_route := global_route
+stage_before_eco := detail_route
+stage_before_final := eco
 
 # Stage targets that differ from the folder's name
 stage_target_place := detail_place
 
 # Stages that read the constraints
-timed_stages := global_place scan_stitch place
+timed_stages := global_place scan_stitch place cts global_route detail_route eco final
+
+# Stages that repair at the slow and fast corners in one session
+repair_corners := ss ff
+stage_corners_cts := $(repair_corners)
+stage_corners_global_route := $(repair_corners)
+stage_corners_detail_route := $(repair_corners)
+stage_corners_eco := $(repair_corners)
+stage_corners_final := $(repair_corners)
+
+# Detailed routing is the longest step and gets more threads
+stage_threads_detail_route := 8
+stage_threads_eco := 8
 
 # Inputs of each level
 NETLIST_lpm_class ?= $(BUILD)/lpm_class/synth/lpm_class.v
@@ -39,10 +63,13 @@ SDC_lpm_class ?= constraints/lpm_class.func.sdc
 SDC_lpm_update ?= constraints/lpm_update.func.sdc
 SDC_lpm_top ?= constraints/lpm_top.func.sdc
 PARTITIONS_lpm_top := lpm_class lpm_update
-abstract_files = $(foreach part,$(PARTITIONS_$(1)),$(BUILD)/$(part)/abstract/$(part).lef $(BUILD)/$(part)/abstract/$(part)_ss.lib)
+VIEW_CORNERS := ss tt ff
+abstract_files = $(foreach part,$(PARTITIONS_$(1)),$(BUILD)/$(part)/abstract/$(part).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(part)/abstract/$(part)_$(corner).lib))
 
 # Run one layout script in a folder, with the level's environment
-# $(1) level, $(2) stage folder, $(3) script, $(4) input database, $(5) timing corner
+# $(1) level, $(2) stage folder, $(3) script, $(4) input database, $(5) timing corner,
+# $(6) corners of a repair session, $(7) threads
 define run_layout
 	@mkdir -p $(2)
 	@echo "layout: $(1) $(notdir $(2))"
@@ -50,7 +77,8 @@ define run_layout
 	cd $(2) && LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
 	  NETLIST=$(abspath $(NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
 	  STAGE_IN=$(if $(4),$(abspath $(4))) STAGE_DIR=$(abspath $(2)) LIB_CORNER=$(or $(5),ss) \
-	  $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath $(3)) > $(notdir $(2)).log 2>&1; \
+	  LIB_CORNERS="$(6)" LAYOUT_THREADS=$(or $(7),$(LAYOUT_THREADS)) \
+	  $(LAYOUT_EXE) -exit -no_splash -threads $(or $(7),$(LAYOUT_THREADS)) $(abspath $(3)) > $(notdir $(2)).log 2>&1; \
 	status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" > $(abspath $(2))/runtime.txt; \
 	if [ $$status -ne 0 ]; then \
@@ -82,7 +110,7 @@ $(BUILD)/$(1)/$(2)/inputs.sha256: FORCE flow/setup.tcl flow/common.tcl flow/$(1)
 	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
 
 $(BUILD)/$(1)/$(2)/$(1).odb $(BUILD)/$(1)/$(2)/$(1).def $(BUILD)/$(1)/$(2)/$(1).v &: $(BUILD)/$(1)/$(2)/inputs.sha256
-	$$(call run_layout,$(1),$(BUILD)/$(1)/$(2),$(stage_script_$(2)),$(if $(stage_before_$(2)),$(BUILD)/$(1)/$(stage_before_$(2))/$(1).odb))
+	$$(call run_layout,$(1),$(BUILD)/$(1)/$(2),$(stage_script_$(2)),$(if $(stage_before_$(2)),$(BUILD)/$(1)/$(stage_before_$(2))/$(1).odb),,$(stage_corners_$(2)),$(stage_threads_$(2)))
 
 .PHONY: $(or $(stage_target_$(2)),$(2))-$(1)
 $(or $(stage_target_$(2)),$(2))-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
@@ -121,25 +149,72 @@ PICTURE_RESOLUTION_lpm_class := 0.25
 PICTURE_RESOLUTION_lpm_update := 0.2
 PICTURE_RESOLUTION_lpm_top := 0.6
 
-# Partition views for the top: abstract from the placed partition, one timing corner per session
+# Partition views for the top: abstract and timing views of the routed partition,
+# one timing corner per session
 # $(1) partition
 define layout_abstract
 $(BUILD)/$(1)/abstract/inputs.sha256: FORCE flow/setup.tcl flow/common.tcl flow/$(1)/settings.tcl flow/abstract.tcl \
-    $(BUILD)/$(1)/place/$(1).odb $(SDC_$(1))
+    $(BUILD)/$(1)/final/$(1).odb $(SDC_$(1))
 	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib &: \
+$(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) &: \
     $(BUILD)/$(1)/abstract/inputs.sha256
-	$$(call run_layout,$(1),$(BUILD)/$(1)/abstract,flow/abstract.tcl,$(BUILD)/$(1)/place/$(1).odb)
-	@mv $(BUILD)/$(1)/abstract/abstract.log $(BUILD)/$(1)/abstract/abstract_ss.log
-	$$(call run_layout,$(1),$(BUILD)/$(1)/abstract,flow/abstract.tcl,$(BUILD)/$(1)/place/$(1).odb,ff)
-	@mv $(BUILD)/$(1)/abstract/abstract.log $(BUILD)/$(1)/abstract/abstract_ff.log
+	$(foreach corner,$(VIEW_CORNERS),
+	$$(call run_layout,$(1),$(BUILD)/$(1)/abstract,flow/abstract.tcl,$(BUILD)/$(1)/final/$(1).odb,$(corner))
+	@mv $(BUILD)/$(1)/abstract/abstract.log $(BUILD)/$(1)/abstract/abstract_$(corner).log)
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
 endef
 
 $(foreach part,$(PARTITIONS_lpm_top),$(eval $(call layout_abstract,$(part))))
+
+# GDS of a routed level, with the layouts of its cells and partitions merged in
+# The fakeram and fakeregfile macros of the platform have no layout and stay black boxes.
+GDS_ALLOW_EMPTY := fake(ram|regfile).*
+GDS_VTS := R L SL
+MACROS_lpm_class := fakeram_256x128
+MACROS_lpm_update := fakeregfile_64x64
+MACROS_lpm_top := fakeram7_256x256 fakeram7_2048x39
+
+# $(1) level
+define layout_gds
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/merge_gds.py \
+    $(foreach part,$(PARTITIONS_$(1)),$(BUILD)/$(part)/final/$(part).gds $(BUILD)/$(part)/abstract/$(part).lef)
+	@echo "gds: $(1)"
+	@cd $(BUILD)/$(1)/final && $(PYTHON_EXE) $(abspath flow/merge_gds.py) --def $(1).def --top $(1) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	    $(foreach part,$(PARTITIONS_$(1)),$(abspath $(BUILD)/$(part)/abstract/$(part).lef)) \
+	  --gds $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(if $(PARTITIONS_$(1)),--blocks $(foreach part,$(PARTITIONS_$(1)),$(abspath $(BUILD)/$(part)/final/$(part).gds))) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(1).gds > gds.log 2>&1 \
+	  || { tail -5 gds.log; echo "gds: $(1) failed"; rm -f $(1).gds; exit 1; }
+
+.PHONY: gds-$(1) route-$(1) picture-routed-$(1)
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+
+route-$(1): $(BUILD)/$(1)/final/$(1).gds
+
+# Picture of the routed level
+picture-routed-$(1): runs/$(1)_routed.png
+
+runs/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).def
+	@echo "picture: $(1) routed"
+	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
+	  PICTURE_DEF=$(abspath $(BUILD)/$(1)/final/$(1).def) PICTURE=$(abspath $$@) \
+	  PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION_ROUTED_$(1)) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_gds,$(level))))
+
+# Routed wires make a picture heavier, so these are coarser, to stay under 300 KB
+PICTURE_RESOLUTION_ROUTED_lpm_class := 0.32
+PICTURE_RESOLUTION_ROUTED_lpm_update := 0.2
+PICTURE_RESOLUTION_ROUTED_lpm_top := 1.2
 
 # Floorplan and scan check of a placed level
 # $(1) level
