@@ -19,11 +19,11 @@ foreach line [split $text "\n"] {
 }
 close $channel
 set SDC_FILE $views_sdc
-if {[read_constraints]} {
+set_wire_estimates
+extract_wires
+if {[read_tree_constraints]} {
   error "constraints of $level match nothing in places"
 }
-set_wire_estimates
-estimate_parasitics -placement
 
 # Write the timing view of this corner
 write_timing_model -library_name ${level}_$lib_corner $out_dir/${level}_$lib_corner.lib

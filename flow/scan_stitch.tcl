@@ -276,7 +276,7 @@ while {[llength $sinks] > $SCAN_ENABLE_FANOUT} {
   foreach group [split_by_location $sinks $SCAN_ENABLE_FANOUT] {
     set name scan_en_tree_${depth}_$index
     set buffer [odb::dbInst_create $block $tree_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach sink $group {

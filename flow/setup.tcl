@@ -1,6 +1,7 @@
 # Layout stage set-up
 
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
+set stage_start [clock seconds]
 
 set level $::env(LEVEL)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -24,21 +25,34 @@ proc read_physical_views {} {
 }
 
 # Timing views of one corner, the slow one unless named
+# A stage that repairs at several corners lists them in LIB_CORNERS, the slow one first.
 set lib_corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "ss"}]
+set lib_corners $lib_corner
+if {[info exists ::env(LIB_CORNERS)] && [llength $::env(LIB_CORNERS)]} {
+  set lib_corners $::env(LIB_CORNERS)
+  set lib_corner [lindex $lib_corners 0]
+}
 set lib_dir $platform_dir/lib/NLDM
-set corner_tag [string toupper $lib_corner]
-foreach vt $VT_LIST {
-  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                 OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib
-                 SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag]
+if {[llength $lib_corners] > 1} {
+  define_corners {*}$lib_corners
+}
+foreach corner $lib_corners {
+  set corner_option [expr {[llength $lib_corners] > 1 ? [list -corner $corner] : {}}]
+  set corner_tag [string toupper $corner]
+  foreach vt $VT_LIST {
+    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                   OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib
+                   SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag]
+    }
   }
-}
-foreach master $MACRO_MASTERS {
-  read_liberty $lib_dir/$master.lib
-}
-foreach block $BLOCKS {
-  read_liberty $build_root/$block/abstract/${block}_$lib_corner.lib
+  # The macros have a typical view only, which serves every corner under its derate.
+  foreach master $MACRO_MASTERS {
+    read_liberty {*}$corner_option $lib_dir/$master.lib
+  }
+  foreach block $BLOCKS {
+    read_liberty {*}$corner_option $build_root/$block/abstract/${block}_$corner.lib
+  }
 }
 
 # Load the previous stage

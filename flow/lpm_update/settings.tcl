@@ -45,3 +45,34 @@ set PLACED_WNS_TARGET -50
 
 # The visited test of the 96-node table, from the candidate registers through the match
 set TIMING_FOCUS {visited_test u_sequencer.u_node_table.test_bucket*/CLK}
+
+# Clock tree
+# SLVT buffers keep the insertion delay inside the budget at the slow corner, and the
+# macros get leaf buffers of their own within the register tree.
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CTS_BUFFERS {BUFx12f_ASAP7_75t_SL}
+set CTS_CLUSTER_SIZE 32
+set CTS_MAX_SKEW 30
+set INPUT_FLOP_VT SL
+set CLOCK_GATE_VT SL
+set PORT_BUFFER BUFx2_ASAP7_75t_SL
+set HELD_PORTS {scan_en}
+
+# Repairs after the tree
+# Hold padding at the ports takes SLVT buffers first, which cost the least setup slack at the
+# slow corner for what they add at the fast one, and must leave the setup guard in hand.
+set SETUP_MARGIN 10
+set HOLD_MARGIN 5
+set SETUP_GUARD 3
+set HOLD_CELLS {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
+# Global routing
+set ROUTING_ADJUSTMENT 0.25
+
+# Routed repair
+set ECO_ROUNDS 3
+set ECO_HOLD_MARGIN 5
+
+# Fill
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
