@@ -13,13 +13,15 @@ include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: all synth place check bench mutants early signoff-function floorplan-check clean-signoff
+.PHONY: all synth place route check bench mutants early signoff project-checks clean-signoff
 
-all: place
+all: route
 
 synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
+
+route: $(addprefix route-,$(LEVELS))
 
 # run the testbench through sign-off
 bench:
@@ -43,6 +45,20 @@ early-lpm_top: synth-lpm_top
 
 # test command of the project
 check: mutants place-lpm_class equiv-lpm_class early floorplan-check
+
+# the project's own checks of what sign-off does not measure
+project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
+  floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-damaged
+
+# every level from a clean checkout to GDS, then sign-off of each and the project's checks
+# Each level is judged even when an earlier one fails, and the target fails if any did.
+signoff: route
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
 
 clean-signoff:
 	rm -rf $(BUILD)/signoff

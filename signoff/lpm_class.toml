@@ -3,6 +3,8 @@ design = "designs/lpm_class.json"
 
 [files]
 synth = "build/lpm_class/synth/lpm_class.v"
+def = "build/lpm_class/final/lpm_class.def"
+gds = "build/lpm_class/final/lpm_class.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +17,19 @@ sdc = ["constraints/lpm_class.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
+
+# macros of the rest of the design, for the top's testbench
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
 
 # partition ports, 160 ps on each side of the boundary after the 30 ps uncertainty
 [[timing.port]]

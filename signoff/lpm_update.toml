@@ -3,6 +3,8 @@ design = "designs/lpm_update.json"
 
 [files]
 synth = "build/lpm_update/synth/lpm_update.v"
+def = "build/lpm_update/final/lpm_update.def"
+gds = "build/lpm_update/final/lpm_update.gds"
 
 [[mode]]
 name = "func"
@@ -15,6 +17,19 @@ sdc = ["constraints/lpm_update.shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+
+# macros of the rest of the design, for the top's testbench
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.sv"]
 
 # register port, fed through the top from the chip pins
 [[timing.port]]
