@@ -17,11 +17,12 @@ set core_area [expr {($cell_area * $CELL_AREA_GROWTH + $macro_area) / ($CORE_UTI
 # The die snaps to 1.728 um in x and 2.16 um in y, common pitches of the sites, rows and
 # tracks, so that the partition lands on the tracks of the top.
 set margin $CORE_MARGIN
-set core_width [expr {$core_area / max(2 * $ram_height, sqrt($core_area * $CORE_ASPECT_RATIO))}]
+set stack_height [expr {2 * $ram_height + $RAM_STACK_GAP}]
+set core_width [expr {$core_area / max($stack_height, sqrt($core_area * $CORE_ASPECT_RATIO))}]
 set die_width [round_near [expr {$core_width + 2 * $margin}] 1.728]
 set core_width [expr {$die_width - 2 * $margin}]
 set die_height [expr {max([round_near [expr {$core_area / $core_width + 2 * $margin}] 2.16],
-                          [round_up [expr {2 * $ram_height + 2 * $margin}] 2.16])}]
+                          [round_up [expr {$stack_height + 2 * $margin}] 2.16])}]
 set core_height [expr {$die_height - 2 * $margin}]
 set channel [expr {($core_width - $columns * $ram_width) / $channels}]
 if {$channel < $TAP_ROW_MIN_WIDTH + 2 * $MACRO_ROWS_HALO} {
@@ -55,7 +56,7 @@ set index 0
 foreach ram $rams {
   set column [expr {$index / 2}]
   set x [expr {round([lindex $column_x $column] * 1000) / 1000.0}]
-  set y [expr {$margin + ($index % 2) * $ram_height}]
+  set y [expr {$margin + ($index % 2) * ($ram_height + $RAM_STACK_GAP)}]
   place_macro -macro_name [$ram getName] -location [list $x $y] \
     -orientation [lindex $column_orient $column] -exact
   incr index

@@ -13,6 +13,9 @@ set CORE_ASPECT_RATIO 1.1
 set CELL_AREA_GROWTH 1.08
 set CORE_MARGIN 2.16
 set MACRO_ROWS_HALO 2.16
+# The two SRAMs of a column stand 2.16 um apart, a whole number of rows and M4 tracks,
+# because M4 wires could not pass the seam between their pin edges when they abutted.
+set RAM_STACK_GAP 2.16
 set IO_PLACER_H M6
 set IO_PLACER_V M5
 set PIN_SIDES {* east}
