@@ -59,7 +59,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_class0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=kickout",
+      "+test=delete",
+      "+test=defaults",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=idle_gate",
+      "+test=macros",
+      "+test=fifo_full",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,3 +62,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# register port reset, synchronised and stretched in the register domain
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous register port reset pin, released through a two-flop synchroniser"
+
+# into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.write_gray", "u_rsp_fifo.read_gray", "u_reg_flush.request", "u_reg_flush.acknowledge"]
+reason = "Gray-coded FIFO pointers and the register side's flush handshake levels, three-flop synchronisers"
+
+# into the register domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.read_gray", "u_rsp_fifo.write_gray", "u_core_flush.request", "u_core_flush.acknowledge", "tbl_ready_q"]
+reason = "Gray-coded FIFO pointers, the core side's flush handshake levels and core ready, two-flop synchronisers"
+
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["reg_paddr[0]", "reg_paddr[1]"]
+reason = "APB byte address bits below the word, ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ua_data[180]", "ua_data[181]"]
+reason = "corrected flags of a bucket read, which no command reports"
