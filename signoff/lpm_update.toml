@@ -74,13 +74,15 @@ reason = "asynchronous register port reset pin, released through a two-flop sync
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_fifo.write_gray", "u_rsp_fifo.read_gray", "u_reg_flush.request", "u_reg_flush.acknowledge"]
-reason = "Gray-coded FIFO pointers and the register side's flush handshake levels, three-flop synchronisers"
+gated_by = ["u_core_flush.*"]
+reason = "Gray-coded FIFO pointers and the register side's flush handshake levels, three-flop synchronisers cleared by the core side's flush"
 
 # into the register domain
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd_fifo.read_gray", "u_rsp_fifo.write_gray", "u_core_flush.request", "u_core_flush.acknowledge", "tbl_ready_q"]
-reason = "Gray-coded FIFO pointers, the core side's flush handshake levels and core ready, two-flop synchronisers"
+gated_by = ["u_reg_flush.*", "u_reg_reset.rst"]
+reason = "Gray-coded FIFO pointers, the core side's flush handshake levels and core ready, two-flop synchronisers cleared by the register reset and the register side's flush"
 
 # inputs that the design does not read
 [[allow]]
