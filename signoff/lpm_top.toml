@@ -40,3 +40,10 @@ name = "lpm_class"
 
 [[macro]]
 name = "lpm_update"
+
+# core reset pin, synchronised and stretched in the top
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, released through a three-flop synchroniser"
