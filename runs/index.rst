@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow or the testbench that decided something. The
+record beside it has the report lines, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `r01 <r01_first_synthesis.rst>`_ first synthesis, WAYS
+     - ``b2ea33b``
+     - synthesis, all levels
+     - +26.1 / +3.6 / +49.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 62,638 cells
+   * - `r02 <r02_placement.rst>`_ placement
+     - ``b2ea33b``
+     - detailed placement, all levels
+     - +31.3 / +40.9 / +164.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 73,448 placed cells
+   * - `r03 <r03_testbench.rst>`_ testbench and mutants
+     - ``ce1c6b6``
+     - testbench, mutation check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 22 of 30, then 27 of 30 mutants caught
+   * - `r04 <r04_routing.rst>`_ routing and GDS
+     - ``f5b3356``
+     - GDS, all levels
+     - +7.7 / +14.0 / +125.7
+     - 0
+     - +6.5 / +5.2 / +10.2
+     - 0 / 0 / 4 tracks
+     - 0 router violations
+     - 83,713 cells
+   * - `r05 <r05_project_checks.rst>`_ project checks
+     - ``f5b3356``
+     - scan, four-state, SLVT, floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 9.4% SLVT
+   * - `r06 <r06_partition_signoff.rst>`_ partition sign-off
+     - ``f5b3356``
+     - whole sign-off runs of both partitions
+     - +7.6 / +16.0
+     - 0
+     - +5.9 / +4.9
+     - not reported
+     - drc pass
+     - 16.4 / 8.2 mW
+
+``runs/signoff.csv`` holds the main figures of the partitions' whole sign-off
+runs and is written by the sign-off command's ``--record`` option.
+
+WNS, hold and overflow are given for ``lpm_class`` / ``lpm_update`` / ``lpm_top``, setup at SS and hold at FF.

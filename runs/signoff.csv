@@ -1,0 +1,38 @@
+name,figure,value
+lpm_class,bench_idle_end_ns,17025
+lpm_class,bench_idle_start_ns,14977
+lpm_class,bench_latency_cycles,12
+lpm_class,bench_load_end_ns,14707.5
+lpm_class,bench_load_start_ns,6515.5
+lpm_class,bench_lookup_mps,875
+lpm_class,cell_area_um2,2216.41
+lpm_class,core_area_um2,19350.6
+lpm_class,die_area_um2,27209.8
+lpm_class,excepted_endpoints,0
+lpm_class,exceptions,2
+lpm_class,hold_slack_ns,0.005927
+lpm_class,period_ns,1
+lpm_class,power_mw,16.3862
+lpm_class,setup_slack_ns,0.007588
+lpm_class,synth_cells,10823
+lpm_class,timed_endpoints,14418
+lpm_class,wire_length_um,171236
+lpm_update,bench_idle_end_ns,17025
+lpm_update,bench_idle_start_ns,14977
+lpm_update,bench_latency_cycles,12
+lpm_update,bench_load_end_ns,14707.5
+lpm_update,bench_load_start_ns,6515.5
+lpm_update,bench_lookup_mps,875
+lpm_update,cell_area_um2,2769.44
+lpm_update,core_area_um2,5813.34
+lpm_update,die_area_um2,6490.78
+lpm_update,excepted_endpoints,128
+lpm_update,exceptions,14
+lpm_update,hold_slack_ns,0.004944
+lpm_update,max_delays_ns,1
+lpm_update,period_ns,1
+lpm_update,power_mw,8.17207
+lpm_update,setup_slack_ns,0.015951
+lpm_update,synth_cells,15370
+lpm_update,timed_endpoints,15404
+lpm_update,wire_length_um,110411
