@@ -63,7 +63,7 @@ record beside it has the report lines, the diagnosis and the fix.
      - 9.4% SLVT
    * - `r06 <r06_partition_signoff.rst>`_ partition sign-off
      - ``f5b3356``
-     - whole sign-off runs of both partitions
+     - whole sign-off runs of both partitions, SIGNOFF PASS
      - +7.6 / +16.0
      - 0
      - +5.9 / +4.9

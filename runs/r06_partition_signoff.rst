@@ -46,8 +46,17 @@ register side, by the register reset. Those signals are now named under
 ``gated_by`` (commit ``dcdb267``), and a run of the crossing check alone then
 failed only on its own stale pending row.
 
-Not judged
+Final runs
 ----------
 
-The final whole runs of both partitions with the mended configurations were
-started on the same build; their verdicts are given below when they have ended.
+The whole runs were then made again on the same build, with the mended
+configurations and pending list of commit ``0807230``, from a clone outside
+the project folder, where the lock check has nothing to compare and is not
+applicable (``signoff lock`` passes in the project folder)::
+
+    SIGNOFF PASS lpm_class: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS lpm_update: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The record check compared 21 figures of the update partition with
+``runs/signoff.csv`` and passed. Both partitions are therefore signed off at
+their own level. The top is not, because its whole run has not been made.

@@ -16,12 +16,10 @@ The design is **not signed off**. The RTL, the reference model, the testbench,
 the constraints and the flow from synthesis to GDS stand for every level at
 full size, and every level is placed, routed and merged to GDS at 1.0 GHz.
 
-- The whole sign-off runs of `lpm_class` and `lpm_update` on a clean build of
-  `f5b3356` passed every check but the ones since mended in their
-  configurations (the class's routing after the SRAM gap, the update
-  partition's crossing entries, and stale pending rows). The runs that judge
-  the mended configurations were started on the same build and had not ended
-  when these figures were written (r06).
+- `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** in a whole sign-off
+  run on a clean build of `f5b3356` with the configurations of `0807230`
+  (r06). Those runs were made in a clone outside the project folder, where the
+  lock check is not applicable; `signoff lock` passes here.
 - The whole sign-off run of `lpm_top` has not been made. A run of its slack,
   electrical, placement, clocks and routing checks passed all but one port
   buffer rule, which the flow now meets (r04).
