@@ -21,8 +21,9 @@ full size, and every level is placed, routed and merged to GDS at 1.0 GHz.
   (r06). Those runs were made in a clone outside the project folder, where the
   lock check is not applicable; `signoff lock` passes here.
 - The whole sign-off run of `lpm_top` has not been made. A run of its slack,
-  electrical, placement, clocks and routing checks passed all but one port
-  buffer rule, which the flow now meets (r04).
+  electrical, placement, clocks and routing checks passed all but the port
+  buffer rule on three ports; the flow now buffers every switching port, and
+  that check has not been run again (r04).
 - The project's scripts for flat timing across the levels, flat skew and
   insertion delay, the top's IR drop and the idle power ratio are not written
   yet, and the short revision is not built.
