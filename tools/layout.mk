@@ -238,9 +238,46 @@ floorplan-check-damaged: $(BUILD)/lpm_class/place/lpm_class.odb
 	  $(LAYOUT_EXE) -exit -no_splash $(abspath flow/check_floorplan.tcl) > floorplan_check_damaged.log 2>&1; \
 	  status=$$?; grep '^PASS\|^FAIL\|^Floorplan' floorplan_check_damaged.log; \
 	  if [ $$status -eq 0 ]; then echo "floorplan check passed a damaged database"; exit 1; fi; \
-	  for name in pin_sides macro_orientation scan_chains; do \
+	  for name in pin_sides macro_orientation scan_chains aspect_ratio; do \
 	    grep -q "^FAIL $$name" floorplan_check_damaged.log || { echo "floorplan check missed the damage to $$name"; exit 1; }; \
 	  done; \
 	  echo "floorplan check failed the damaged database as expected"
 
 floorplan-check: floorplan-check-lpm_class floorplan-check-damaged
+
+# Flat timing of the whole block, one session for each mode and corner
+# The reference views are sign-off's export and extraction of each level. FLAT_VIEWS=flow
+# takes the flow's final netlists and parasitics instead.
+FLAT_VIEWS ?= signoff
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+
+# $(1) folder, $(2) mode, $(3) corner, $(4) views, $(5) damaged case
+define run_flat_timing
+	@mkdir -p $(1)
+	@cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) CONSTRAINTS_DIR=$(abspath constraints) \
+	  FLAT_VIEWS=$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT_DIR=. FLAT_CASE=$(5) LAYOUT_THREADS=4 \
+	  $(LAYOUT_EXE) -exit -no_splash -threads 4 $(abspath flow/flat_timing.tcl) > flat.log 2>&1; \
+	  status=$$?; grep '^flat_timing: \(PASS\|FAIL\)\|^flat_timing: .*\(worst slack\|insertion\)' flat.log; (exit $$status)
+endef
+
+define flat_timing_target
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2):
+	$$(call run_flat_timing,$(BUILD)/lpm_top/checks/flat_$(1)_$(2),$(1),$(2),$(FLAT_VIEWS))
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_target,$(mode),$(corner)))))
+
+.PHONY: flat-timing flat-timing-damaged
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+# The check must fail when one clock buffer inside a partition copy is slowed
+flat-timing-damaged:
+	@$(call run_flat_timing,$(BUILD)/lpm_top/checks/flat_damaged,func,ss,flow,$(abspath tests/cases/flat_timing_slow_clock.tcl)) \
+	  && { echo "flat timing passed a damaged case"; exit 1; } || true
+	@for item in "core_clk insertion" "core_clk skew" "setup slack"; do \
+	  grep -q "^fail $$item" $(BUILD)/lpm_top/checks/flat_damaged/summary.txt \
+	    || { echo "flat timing missed the damage: $$item"; exit 1; }; \
+	done
+	@echo "flat timing failed the damaged case as expected"
