@@ -13,7 +13,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: all synth place route check bench mutants early signoff project-checks clean-signoff
+.PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff
 
 all: route
 
@@ -27,9 +27,9 @@ route: $(addprefix route-,$(LEVELS))
 bench:
 	signoff run signoff/lpm_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# bench with mutants
+# bench with coverage and mutants
 mutants:
-	signoff run signoff/lpm_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # constraints of every level before routing
 early: early-lpm_class early-lpm_update early-lpm_top
@@ -48,14 +48,22 @@ check: mutants place-lpm_class equiv-lpm_class early floorplan-check
 
 # the project's own checks of what sign-off does not measure
 project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
-  floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-damaged
+  floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-damaged \
+  flat-timing flat-timing-damaged ir-total ir-total-damaged
+
+# supply feed points of the top, from its routed DEF
+power-sources: route-lpm_top
+	python3 scripts/power_sources.py $(BUILD)/lpm_top/final/lpm_top.def --out signoff/lpm_top.sources.toml
 
 # every level from a clean checkout to GDS, then sign-off of each and the project's checks
-# Each level is judged even when an earlier one fails, and the target fails if any did.
-signoff: route
+# Each level is judged even when an earlier one fails, and the target fails unless every
+# level gives SIGNOFF PASS and every check of the project passes.
+signoff: route power-sources
 	status=0; \
+	mkdir -p $(BUILD)/signoff; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff/$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
 	done; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status

@@ -8,11 +8,12 @@ read_db $::env(CHECK_DB)
 
 # Targets of the specification, per level
 # Utilisation is cells, taps and macros over the core, in percent. Pin sides go by the first
-# matching pattern. A macro's pin edge must face free core space or, for a class partition,
+# matching pattern. Aspect is the base outline's width over its height. A macro's pin edge must face free core space or, for a class partition,
 # the spine through the update partition. Chains are {scan bit, clock}.
 set targets {
   lpm_class {
     utilisation 52 tolerance 2.0 top_layer M6 keep_out_north 0
+    aspect {0.8 1.25}
     pins {* east}
     orientations {fakeram_256x128 {R0 MY}}
     facing {fakeram_256x128 space}
@@ -21,6 +22,7 @@ set targets {
   }
   lpm_update {
     utilisation 55 tolerance 2.0 top_layer M6 keep_out_north 0
+    aspect {0.8 1.25}
     pins {reg_* north uq_* west cfg_* west ua_* east * south}
     orientations {fakeregfile_64x64 {R0 MY MX R180}}
     facing {fakeregfile_64x64 space}
@@ -29,6 +31,7 @@ set targets {
   }
   lpm_top {
     utilisation {} tolerance {} top_layer M7 keep_out_north 0.08
+    aspect {1.5 1.7}
     pins {lk_* west rs_* east reg_* north * south}
     orientations {lpm_class {R0 MY} lpm_update {R0} fakeram7_256x256 {R0 MY} fakeram7_2048x39 {R0 MY}}
     facing {lpm_class spine fakeram7_256x256 space fakeram7_2048x39 space}
@@ -83,10 +86,17 @@ if {$goal ne ""} {
 puts [format "     die %.3f x %.3f um, core %.3f x %.3f um" \
   [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]]]
 
+# Aspect ratio of the base outline
+# The short revision keeps the base outline's width and takes the strip off its north edge.
+set base_height [expr {[info exists BASE_DIE_HEIGHT] && $BASE_DIE_HEIGHT ne "" ? [ord::microns_to_dbu $BASE_DIE_HEIGHT] : [$die dy]}]
+set aspect [expr {double([$die dx]) / $base_height}]
+lassign [dict get $target aspect] aspect_low aspect_high
+result aspect_ratio [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+  [format "%.2f wide to 1 high, target %s to %s" $aspect $aspect_low $aspect_high]
+
 # Keep-out at the north edge of the base outline
 set fraction [dict get $target keep_out_north]
 if {$fraction > 0} {
-  set base_height [expr {[info exists BASE_DIE_HEIGHT] && $BASE_DIE_HEIGHT ne "" ? [ord::microns_to_dbu $BASE_DIE_HEIGHT] : [$die dy]}]
   set limit [expr {[$die yMin] + round((1.0 - $fraction) * $base_height)}]
   set intruders {}
   foreach inst [$block getInsts] {

@@ -16,3 +16,19 @@ vt-share-over:
 	@if python3 scripts/vt_share.py tests/cases/vt_share_over.v; then \
 	  echo "vt-share passed a netlist over the limit"; exit 1; fi
 	@echo "vt-share failed the netlist over the limit as expected"
+
+.PHONY: ir-total ir-total-damaged
+
+# Static IR drop of the top and the worst partition added, per rail
+ir-total:
+	@mkdir -p $(BUILD)/lpm_top/checks
+	@python3 scripts/ir_total.py --top $(BUILD)/signoff/lpm_top/report.json \
+	  --partition $(BUILD)/signoff/lpm_class/report.json --partition $(BUILD)/signoff/lpm_update/report.json \
+	  --out $(BUILD)/lpm_top/checks/ir_total.txt
+
+# The check must fail when a partition's drop leaves no room for the top's
+ir-total-damaged:
+	@if python3 scripts/ir_total.py --top $(BUILD)/signoff/lpm_top/report.json \
+	  --partition tests/cases/ir_report_high.json; then \
+	  echo "ir-total passed a drop over the limit"; exit 1; fi
+	@echo "ir-total failed the drop over the limit as expected"

@@ -53,3 +53,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# SRAM supply current for the drop, from the specification's per-macro power
+[power.macro_mw]
+fakeram_256x128 = 2.0

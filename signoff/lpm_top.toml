@@ -1,9 +1,11 @@
-include = "signoff/lpm_top.limits.toml"
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top.sources.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/lpm_top/synth/lpm_top.v"
+def = "build/lpm_top/final/lpm_top.def"
+gds = "build/lpm_top/final/lpm_top.gds"
 
 [[mode]]
 name = "func"
@@ -37,9 +39,15 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 
 [[macro]]
 name = "lpm_class"
+lef = "build/lpm_class/abstract/lpm_class.lef"
+gds = "build/lpm_class/final/lpm_class.gds"
+lib = { slow = "build/lpm_class/abstract/lpm_class_ss.lib", typical = "build/lpm_class/abstract/lpm_class_tt.lib", fast = "build/lpm_class/abstract/lpm_class_ff.lib" }
 
 [[macro]]
 name = "lpm_update"
+lef = "build/lpm_update/abstract/lpm_update.lef"
+gds = "build/lpm_update/final/lpm_update.gds"
+lib = { slow = "build/lpm_update/abstract/lpm_update_ss.lib", typical = "build/lpm_update/abstract/lpm_update_tt.lib", fast = "build/lpm_update/abstract/lpm_update_ff.lib" }
 
 # core reset pin, synchronised and stretched in the top
 [[crossing]]
@@ -47,3 +55,8 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset pin, released through a three-flop synchroniser"
+
+# SRAM supply current for the drop, from the specification's per-macro power
+[power.macro_mw]
+fakeram7_256x256 = 3.0
+fakeram7_2048x39 = 3.0

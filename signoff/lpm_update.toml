@@ -94,3 +94,7 @@ reason = "APB byte address bits below the word, ignored as the interface specifi
 what = "unread_input"
 names = ["ua_data[180]", "ua_data[181]"]
 reason = "corrected flags of a bucket read, which no command reports"
+
+# SRAM supply current for the drop, from the specification's per-macro power
+[power.macro_mw]
+fakeregfile_64x64 = 0.5

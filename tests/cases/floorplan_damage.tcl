@@ -41,4 +41,9 @@ while {$cut eq ""} {
 $cut disconnect
 puts "Cut scan chain 0 at [[$cut getInst] getName]"
 
+# Stretch the outline to half again its height
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + 3 * [$die dy] / 2}]]
+puts "Stretched the die to [ord::dbu_to_microns [[$block getDieArea] dy]] um high"
+
 write_db $::env(DAMAGE_OUT)
