@@ -266,7 +266,28 @@ proc next_scan_flop {net} {
   return ""
 }
 
-# Whether a net reaches the chain's scan output port, or a partition's scan input
+# Partition scan input that a net reaches, through buffers and inverters
+proc next_partition_input {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach load [load_of $net] {
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] && [string match scan_in* [[$load getMTerm] getName]]} {
+        return $load
+      }
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Whether a net reaches the chain's scan output port
 proc reaches_tail {net bit} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -280,11 +301,7 @@ proc reaches_tail {net bit} {
     }
     foreach load [load_of $net] {
       set inst [$load getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] && [string match scan_in* [[$load getMTerm] getName]]} {
-        return 1
-      }
-      if {[regexp {^(BUF|INV)} [$master getName]]} {
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -295,23 +312,37 @@ proc reaches_tail {net bit} {
 set expected [dict get $target chains]
 set chain_faults {}
 set chained [dict create]
+set passed_partitions {}
 foreach chain $expected {
   lassign $chain bit clock
   set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
   set length 0
   set last ""
   set clocks {}
-  while {[set flop [next_scan_flop $net]] ne ""} {
-    incr length
-    set last $flop
-    dict set chained [$flop getId] 1
-    set flop_clock [flop_clock $flop]
-    if {$flop_clock ni $clocks} {
-      lappend clocks $flop_clock
+  set partitions {}
+  while 1 {
+    set flop [next_scan_flop $net]
+    if {$flop ne ""} {
+      incr length
+      set last $flop
+      dict set chained [$flop getId] 1
+      set flop_clock [flop_clock $flop]
+      if {$flop_clock ni $clocks} {
+        lappend clocks $flop_clock
+      }
+      set net [[$flop findITerm QN] getNet]
+      continue
     }
-    set net [[$flop findITerm QN] getNet]
+    # Go on from the partition's scan output of the same bit, whose own chain its level checks
+    set input [next_partition_input $net]
+    if {$input eq "" || [llength $partitions] > [llength $expected]} break
+    set inst [$input getInst]
+    set output_name [string map {scan_in scan_out} [[$input getMTerm] getName]]
+    lappend partitions "[plain_name $inst]/$output_name"
+    set net [[$inst findITerm $output_name] getNet]
   }
-  if {![reaches_tail [expr {$last eq "" ? [[$block findBTerm "scan_in\[$bit\]"] getNet] : [[$last findITerm QN] getNet]}] $bit]} {
+  lappend passed_partitions {*}$partitions
+  if {![reaches_tail $net $bit]} {
     lappend chain_faults "chain $bit reaches no scan output"
   }
   if {$clocks ne "" && $clocks ne $clock} {
@@ -320,10 +351,19 @@ foreach chain $expected {
   if {$last ne "" && [is_sync_first_stage $last]} {
     lappend chain_faults "chain $bit ends on [plain_name $last]"
   }
-  puts [format "     chain %d: %d flops on %s, last %s" $bit $length [join $clocks ,] \
-    [expr {$last eq "" ? "none" : [plain_name $last]}]]
+  puts [format "     chain %d: %d flops on %s, last %s, through %s" $bit $length [join $clocks ,] \
+    [expr {$last eq "" ? "none" : [plain_name $last]}] [expr {[llength $partitions] ? [join $partitions ,] : "no partition"}]]
 }
 set loose 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[string match scan_out* $name] && "[plain_name $inst]/$name" ni $passed_partitions} {
+      lappend chain_faults "[plain_name $inst]/$name on no chain"
+    }
+  }
+}
 foreach flop [scan_flops] {
   if {![dict exists $chained [$flop getId]]} {
     incr loose

@@ -90,7 +90,10 @@ dict for {clock flops} $by_clock {
   puts "Clock $clock: [llength $flops] scan flops"
 }
 
-# Chain ends: the scan_in port, and either the loads already on it or the scan_out port
+# Chain ends: the scan_in port, or the partition output that drives the scan_out port
+# A chain that passes through a partition keeps the port wiring of the RTL at the
+# partition's scan input, and the top's flops follow the partition's scan output. With
+# scan_en low the partitions' inputs then equal the RTL's.
 set chains {}
 foreach chain $SCAN_CHAINS {
   lassign $chain bit clock
@@ -104,9 +107,29 @@ foreach chain $SCAN_CHAINS {
     set head_net [odb::dbNet_create $block "scan_in\[$bit\]"]
     $head connect $head_net
   }
-  set loads [lmap iterm [$head_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set tail [expr {[llength $loads] ? [lindex $loads 0] : $tail_port}]
-  dict set chains $bit [dict create clock $clock head $head head_net $head_net loads $loads tail $tail]
+  set partition_output ""
+  set net [$tail_port getNet]
+  while {$net ne "NULL" && $partition_output eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set net NULL
+    if {$driver eq ""} break
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      set partition_output $driver
+    } elseif {[string match BUF* [$master getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  if {$partition_output ne ""} {
+    set head $partition_output
+  }
+  dict set chains $bit [dict create clock $clock head $head head_net $head_net \
+    partition_output $partition_output tail $tail_port]
 }
 
 # Deal each clock's flops to its chains in bands, nearest tail first
@@ -183,8 +206,12 @@ dict for {bit chain} $chains {
   if {![dict exists $chain flops]} continue
   set flops [dict get $chain flops]
   set source_net [dict get $chain head_net]
-  foreach load [dict get $chain loads] {
-    $load disconnect
+  set partition_output [dict get $chain partition_output]
+  if {$partition_output ne ""} {
+    # Take the partition's scan output off the port and start the top's flops on it
+    $partition_output disconnect
+    set source_net [odb::dbNet_create $block "scan_chain_${bit}_partition_out"]
+    $partition_output connect $source_net
   }
   foreach flop $flops {
     [$flop findITerm SI] connect $source_net
@@ -194,29 +221,22 @@ dict for {bit chain} $chains {
       [$flop findITerm QN] connect $source_net
     }
   }
-  if {[llength [dict get $chain loads]]} {
-    # Hand the chain on to the partition that the port fed
-    foreach load [dict get $chain loads] {
-      $load connect $source_net
+  # Drive scan_out through a buffer, in place of the partition or the constant that fed it
+  set port [dict get $chain tail]
+  set port_net [$port getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      remove_unloaded $driver
     }
-  } else {
-    # Drive scan_out through a buffer, in place of the constant that the netlist holds
-    set port [dict get $chain tail]
-    set port_net [$port getNet]
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        remove_unloaded $driver
-      }
-    }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm Y] connect $port_net
-    lassign [centre $port] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $port_net
+  lassign [centre $port] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts [format "Chain %d: %d flops on %s, from %s to %s" $bit [llength $flops] [dict get $chain clock] \
     [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]
 }

@@ -33,9 +33,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_class*/scan_in*", "u_update/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
+reason = "scan flops are swapped in and stitched by the layout flow, and the top's chains continue into the partitions' scan inputs"
 
 [[macro]]
 name = "lpm_class"
@@ -55,6 +55,16 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset pin, released through a three-flop synchroniser"
+
+# register port reset pin, synchronised inside the update partition
+# The reset scheme wants the synchroniser's flip-flops at this level, and here they lie
+# inside the partition, whose own run checks them as a reset crossing.
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_update.reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous register port reset pin, released through the update partition's two-flop synchroniser, which the partition's own run checks"
 
 # SRAM supply current for the drop, from the specification's per-macro power
 [power.macro_mw]
