@@ -1,0 +1,104 @@
+# Idle power check with Poppy and laypnr
+
+POPPY ?= poppy
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+POWER_DIR := $(BUILD)/lpm_top/checks/idle_power
+POWER_WORK = $(BUILD_ROOT)/work_power
+POWER_LEVELS := lpm_class lpm_update lpm_top
+POWER_THREADS := 4
+POWER_TIMEOUT := 900
+POWER_SEED := 1
+POWER_CASE := tests/cases/idle_power_open_gates.sv
+
+# Bench, packages and macro models, as the design description names them
+power_design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
+POWER_PACKAGES = $(call power_design," ".join(name for name in design["files"] if name.endswith("_pkg.sv")))
+POWER_BENCH_FILES = $(call power_design," ".join(design["bench"]["files"]))
+POWER_BENCH_INCLUDES = $(call power_design," ".join(design["bench"]["inc"]))
+POWER_BENCH_TOP = $(call power_design,design["bench"]["top"])
+POWER_TIMESCALE = $(call power_design,design["bench"]["timescale"])
+POWER_MACROS := $(wildcard macros/*.sv)
+
+# Gate-level run of the workload
+# The bench comes ahead of the cell models, whose own time scale would otherwise carry over
+# to it and change the simulator's time step. Flops start from random values, as in silicon,
+# so that registers without a reset do not stay unknown.
+# $(1) log, $(2) damaged case, $(3) extra arguments
+define power_sim
+timeout $(POWER_TIMEOUT) $(POPPY) sim $(abspath $(POWER_BENCH_FILES) tests/power/power_window.sv $(2)) -f files.f \
+  $(addprefix -I ,$(abspath $(POWER_BENCH_INCLUDES))) --top $(POWER_BENCH_TOP) --top power_window \
+  $(if $(2),--top $(basename $(notdir $(2)))) --timescale $(POWER_TIMESCALE) -nospecify \
+  -initreg random:$(POWER_SEED) --seed $(POWER_SEED) --threads $(POWER_THREADS) +test=workload $(3) > $(1) 2>&1
+endef
+
+# Simulate both windows and measure them
+# $(1) folder, $(2) damaged case
+define power_command
+set -o pipefail; \
+fail() { echo "idle-power: FAIL, $$1"; printf 'result FAIL\nfail %s\n' "$$1" > summary.txt; exit 1; }; \
+mkdir -p $(1) $(POWER_WORK)/netlist $(POWER_WORK)/cells && cd $(1) || exit 1; \
+rm -f files.f *.log *.saif *.txt *.rpt *.progress; start=$$(date +%s); \
+for level in $(POWER_LEVELS); do \
+  for view in $(BUILD_ROOT)/$$level/final/$$level.v $(BUILD_ROOT)/$$level/final/$$level.spef; do \
+    test -f $$view || fail "$$view is missing"; \
+  done; \
+  grep -vE '^ *(FILLER|TAPCELL|DECAP)\w* +\S+ +\(\);$$' $(BUILD_ROOT)/$$level/final/$$level.v \
+    > $(POWER_WORK)/netlist/$$level.v || fail "could not copy the $$level netlist"; \
+done; \
+for vt in R L SL; do \
+  for model in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(POWER_WORK)/cells/$$(basename $$model | sed "s/RVT/$${vt}VT/"); \
+  done; \
+done; \
+printf '%s\n' $(POWER_WORK)/cells/*.v $(abspath $(POWER_PACKAGES) $(POWER_MACROS)) \
+  $(foreach level,$(POWER_LEVELS),$(POWER_WORK)/netlist/$(level).v) > files.f; \
+echo "idle-power: gate-level workload, windows from the bench"; \
+$(call power_sim,window.log,$(2)) || fail "the gate-level workload run failed, see window.log"; \
+grep -q '^BENCH PASS' window.log || fail "the gate-level workload did not pass, see window.log"; \
+figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {print $$3}' window.log; }; \
+load_start=$$(figure load_start_ns); load_end=$$(figure load_end_ns); \
+idle_start=$$(figure idle_start_ns); idle_end=$$(figure idle_end_ns); \
+for value in "$$load_start" "$$load_end" "$$idle_start" "$$idle_end"; do \
+  [[ "$$value" =~ ^[0-9]+(\.[0-9]+)?$$ ]] || fail "the bench printed no window figures"; \
+done; \
+echo "idle-power: load window $$load_start to $$load_end ns, idle window $$idle_start to $$idle_end ns"; \
+for window in load idle; do \
+  if [ $$window = load ]; then from=$$load_start; to=$$load_end; else from=$$idle_start; to=$$idle_end; fi; \
+  ticks=$$(awk -v ns=$$from 'BEGIN {printf "%.0f", ns * 1000}'); \
+  echo "idle-power: $$window window activity"; \
+  window_start=$$(date +%s); \
+  $(call power_sim,$$window.log,$(2),--activity $$window.saif \
+    --activity-scope $(POWER_BENCH_TOP).dut --activity-from $$ticks \
+    +power_window_start_ns=$$from +power_window_end_ns=$$to) || fail "the $$window window run failed, see $$window.log"; \
+  grep -q "^power: window ends at $$to ns" $$window.log || fail "the $$window window run stopped early, see $$window.log"; \
+  grep -q '^BENCH FAIL' $$window.log && fail "the bench failed in the $$window window run, see $$window.log"; \
+  grep '^\[' $$window.log > $$window.progress; \
+  grep '^\[' window.log | head -n $$(wc -l < $$window.progress) | cmp -s - $$window.progress \
+    || fail "the $$window window run left the path of the workload run"; \
+  echo "idle-power: $$window window simulated in $$(( $$(date +%s) - window_start )) s"; \
+done; \
+echo "idle-power: power at the typical corner"; \
+PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) CONSTRAINTS_DIR=$(abspath constraints) POWER_REPORT_DIR=. \
+  POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_LOAD_ACTIVITY=load.saif POWER_IDLE_ACTIVITY=idle.saif \
+  POWER_LOAD_NS=$$(awk "BEGIN {print $$load_end - $$load_start}") POWER_IDLE_NS=$$(awk "BEGIN {print $$idle_end - $$idle_start}") \
+  LAYOUT_THREADS=$(POWER_THREADS) $(LAYOUT_EXE) -exit -no_splash -threads $(POWER_THREADS) $(abspath flow/idle_power.tcl) > power.log 2>&1; \
+status=$$?; grep '^idle_power: .*\(window\|power\|PASS\|FAIL\)' power.log; \
+test -f summary.txt || fail "the power script wrote no summary, see power.log"; \
+echo "seconds $$(( $$(date +%s) - start ))" >> summary.txt; \
+exit $$status
+endef
+
+.PHONY: idle-power idle-power-damaged
+
+idle-power:
+	@$(call power_command,$(POWER_DIR))
+
+# The check must fail when the partitions' root clock gates never close
+idle-power-damaged:
+	@if ( $(call power_command,$(POWER_DIR)/damaged,$(POWER_CASE)) ); then \
+	  echo "idle-power passed the damaged case"; exit 1; fi
+	@grep -q '^power case: root clock gates' $(POWER_DIR)/damaged/idle.log \
+	  || { echo "idle-power did not apply the damaged case"; exit 1; }
+	@grep -q '^fail idle ratio .* over ' $(POWER_DIR)/damaged/summary.txt \
+	  || { echo "idle-power failed the damaged case for another reason:"; grep '^fail' $(POWER_DIR)/damaged/summary.txt; exit 1; }
+	@echo "idle-power failed the damaged case as expected: $$(grep '^fail' $(POWER_DIR)/damaged/summary.txt | cut -c6-)"
