@@ -9,6 +9,7 @@ BUILD := build
 # tool recipes
 include tools/synth.mk
 include tools/layout.mk
+include tools/power.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
@@ -49,7 +50,7 @@ check: mutants place-lpm_class equiv-lpm_class early floorplan-check
 # the project's own checks of what sign-off does not measure
 project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
   floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-damaged \
-  flat-timing flat-timing-damaged ir-total ir-total-damaged
+  flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged
 
 # supply feed points of the top, from its routed DEF
 power-sources: route-lpm_top
