@@ -12,7 +12,7 @@ lpm_class,excepted_endpoints,0
 lpm_class,exceptions,2
 lpm_class,hold_slack_ns,0.005927
 lpm_class,period_ns,1
-lpm_class,power_mw,16.3862
+lpm_class,power_mw,32.3862
 lpm_class,setup_slack_ns,0.007588
 lpm_class,synth_cells,10823
 lpm_class,timed_endpoints,14418
@@ -31,7 +31,7 @@ lpm_update,exceptions,14
 lpm_update,hold_slack_ns,0.004944
 lpm_update,max_delays_ns,1
 lpm_update,period_ns,1
-lpm_update,power_mw,8.17207
+lpm_update,power_mw,9.17207
 lpm_update,setup_slack_ns,0.015951
 lpm_update,synth_cells,15370
 lpm_update,timed_endpoints,15404

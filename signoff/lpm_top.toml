@@ -33,9 +33,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_class*/scan_in*", "u_update/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow, and the top's chains continue into the partitions' scan inputs"
+reason = "scan flops are swapped in and stitched by the layout flow"
 
 [[macro]]
 name = "lpm_class"
