@@ -1175,11 +1175,11 @@ Latency and rate
    * - Lookup latency, accepted to ``rs_valid``
      - 16 cycles
      - 12 cycles
-     - not yet measured
+     - 12 cycles (r03)
    * - Sustained lookup rate
      - 875 M/s
      - 875 M/s (7 in 8 cycles)
-     - not yet measured
+     - 875 M/s (r03)
 
 The four spare cycles of latency are not used by the plan. The testbench
 reports both figures from the sustained workload run.

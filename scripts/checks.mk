@@ -28,7 +28,11 @@ ir-total:
 
 # The check must fail when a partition's drop leaves no room for the top's
 ir-total-damaged:
+	@mkdir -p $(BUILD)/lpm_top/checks
 	@if python3 scripts/ir_total.py --top $(BUILD)/signoff/lpm_top/report.json \
-	  --partition tests/cases/ir_report_high.json; then \
-	  echo "ir-total passed a drop over the limit"; exit 1; fi
+	  --partition tests/cases/ir_report_high.json > $(BUILD)/lpm_top/checks/ir_total_damaged.txt; then \
+	  cat $(BUILD)/lpm_top/checks/ir_total_damaged.txt; echo "ir-total passed a drop over the limit"; exit 1; fi
+	@cat $(BUILD)/lpm_top/checks/ir_total_damaged.txt
+	@grep -q '^ir_total: FAIL VDD: ' $(BUILD)/lpm_top/checks/ir_total_damaged.txt \
+	  || { echo "ir-total failed the damaged case for another reason"; exit 1; }
 	@echo "ir-total failed the drop over the limit as expected"
