@@ -64,8 +64,8 @@ name. R7 and R8 are covered by timing runs instead.
      - medium
      - 160 ps on each side of a partition port, skew and OCV budgeted as
        their own lines, 500 ps for the top's wires.
-     - Flat timing across the levels at both corners, from the first full
-       pass on (a project script, not run yet)
+     - ``make flat-timing``: flat timing across the levels at SS and FF in
+       both modes (r08)
    * - R8
      - Visited test of three candidates per cycle misses 1 ns
      - medium

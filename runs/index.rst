@@ -70,8 +70,26 @@ record beside it has the report lines, the diagnosis and the fix.
      - not reported
      - drc pass
      - 16.4 / 8.2 mW
+   * - `r07 <r07_top_signoff.rst>`_ whole sign-off of every level
+     - ``34a22a0``
+     - whole sign-off runs, all levels
+     - +7.6 / +16.0 / +77.2
+     - 0
+     - +5.9 / +4.9 / +12.7
+     - not reported
+     - drc pass, 0 router violations
+     - 83,970 cells
+   * - `r08 <r08_flat_checks.rst>`_ flat timing, clocks, IR, idle power
+     - ``34a22a0``
+     - project checks on the routed block
+     - +68.4 flat
+     - 0
+     - +5.9 flat
+     - not run
+     - not run
+     - idle ratio 8.77%
 
-``runs/signoff.csv`` holds the main figures of the partitions' whole sign-off
-runs and is written by the sign-off command's ``--record`` option.
+``runs/signoff.csv`` holds the main figures of every level's whole sign-off
+run and is written by the sign-off command's ``--record`` option.
 
 WNS, hold and overflow are given for ``lpm_class`` / ``lpm_update`` / ``lpm_top``, setup at SS and hold at FF.

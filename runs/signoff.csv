@@ -17,6 +17,25 @@ lpm_class,setup_slack_ns,0.007588
 lpm_class,synth_cells,10823
 lpm_class,timed_endpoints,14418
 lpm_class,wire_length_um,171236
+lpm_top,bench_idle_end_ns,17025
+lpm_top,bench_idle_start_ns,14977
+lpm_top,bench_latency_cycles,12
+lpm_top,bench_load_end_ns,14707.5
+lpm_top,bench_load_start_ns,6515.5
+lpm_top,bench_lookup_mps,875
+lpm_top,cell_area_um2,1232.1
+lpm_top,core_area_um2,246520
+lpm_top,die_area_um2,275188
+lpm_top,excepted_endpoints,8
+lpm_top,exceptions,6
+lpm_top,hold_slack_ns,0.01268
+lpm_top,max_delays_ns,1
+lpm_top,period_ns,1
+lpm_top,power_mw,156.813
+lpm_top,setup_slack_ns,0.077185
+lpm_top,synth_cells,3976
+lpm_top,timed_endpoints,8394
+lpm_top,wire_length_um,343539
 lpm_update,bench_idle_end_ns,17025
 lpm_update,bench_idle_start_ns,14977
 lpm_update,bench_latency_cycles,12

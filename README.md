@@ -12,49 +12,57 @@ of a class partition and one update partition, 37 SRAMs in all.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench,
-the constraints and the flow from synthesis to GDS stand for every level at
-full size, and every level is placed, routed and merged to GDS at 1.0 GHz.
+The design is **not signed off**. Both partitions give SIGNOFF PASS, the top's
+whole run is not yet recorded as passed, and two targets of the specification
+are open: the placed cell count and the short revision.
 
-- `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** in a whole sign-off
-  run on a clean build of `f5b3356` with the configurations of `0807230`
-  (r06). Those runs were made in a clone outside the project folder, where the
-  lock check is not applicable; `signoff lock` passes here.
-- The whole sign-off run of `lpm_top` has not been made. A run of its slack,
-  electrical, placement, clocks and routing checks passed all but the port
-  buffer rule on three ports; the flow now buffers every switching port, and
-  that check has not been run again (r04).
-- The project's scripts for flat timing across the levels, flat skew and
-  insertion delay, the top's IR drop and the idle power ratio are not written
-  yet, and the short revision is not built.
+- `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** (28 checks passed,
+  lock included) in `make signoff` from a clean checkout of `34a22a0` (r07).
+- `lpm_top` passed every check that judges the design in a whole run on the
+  project's build of the same commit, with 27 checks passed. That run failed only on three rows of the
+  pending list under which nothing failed any more, which were then removed
+  (r07). The whole run with the mended list has not been recorded as finished.
+- The project's own checks pass on the same build: flat timing at SS and FF in
+  both modes, flat clock skew and insertion delay, the levels' IR drop added
+  per rail, the idle power ratio, scan shift through every chain, four-state
+  simulation, SLVT share and the floorplan check, each with its failing case
+  (r08, r05).
+- Open: 83,970 placed cells against about 126,000, because the design needs no
+  more and no logic is added to reach a size (r01), and the second revision
+  with the north edge 8% further south, which is not built.
 
-What is open stands in [signoff/pending](signoff/pending) with its figure. The
-RTL is not frozen yet.
+What is open stands in [signoff/pending](signoff/pending) with its figure.
 
-The layout figures below come from commit `f5b3356`, built from a clean
-checkout with `make route`, unless a row names another run. Each run is
-recorded in [runs/](runs/index.rst).
+The RTL is frozen at commit `ce1c6b6`, the last change to `rtl/`. Any later
+change to the RTL needs a reason from a report, a review finding or a failing
+test, named in its commit.
+
+The figures below come from commit `34a22a0`, built with `make signoff` from a
+clean checkout and in the project's build folder, whose final DEF, netlists and
+Liberty views are the same byte for byte, unless a row names another run. Each run is recorded in
+[runs/](runs/index.rst).
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS | 1.0 GHz | routed setup WNS +7.7 ps (class), +14.0 ps (update), +125.7 ps (top, on its partitions' views) | r04 |
-| Hold at FF | 10 ps uncertainty | routed hold WNS +6.5 ps (class), +5.2 ps (update), +10.2 ps (top) | r04 |
+| Core clock at SS | 1.0 GHz | flat setup WNS +68.4 ps over all levels; sign-off per level +7.6 ps (class), +16.0 ps (update), +77.2 ps (top, on its partitions' views) | r07, r08 |
+| Hold at FF | 10 ps uncertainty | flat hold WNS +5.9 ps; sign-off per level +5.9 ps (class), +4.9 ps (update), +12.7 ps (top) | r07, r08 |
+| Scan shift at 100 MHz | met | flat setup +802.5 ps, hold +5.9 ps | r08 |
 | Visited test of 96 nodes at SS | 1.0 GHz | placed slack +137.8 ps | r02 |
 | Lookup rate | 875 M/s | 875 lookups per microsecond at 1.0 ns, sustained workload | r03 |
 | Lookup latency | 16 cycles | 12 cycles, longest seen in the workload | r03 |
-| Placed cells | about 126,000 | 83,713 after routing (4 x 13,880 + 18,098 + 10,095), taps and fill excluded; the design needs no more, see r01 | r04 |
+| Placed cells | about 126,000 | 83,970 after routing (4 x 13,880 + 18,098 + 10,352), taps and fill excluded; the design needs no more, see r01 | r07 |
 | SRAMs | 37 | 37 (WAYS = 4) | r01 |
-| Class partition utilisation | 52% | 52.1% at placement | r02 |
+| Class partition utilisation | 52% | 52.0% at placement | r08 |
 | Update partition utilisation | 55% | 53.5% at placement | r02 |
-| Outline | about 1.6 to 1 | 663.6 x 414.7 um (1.60) | r04 |
+| Outline | about 1.6 to 1 | 663.6 x 414.7 um (1.60) | r08 |
 | Channels between partitions | at most 10 um | 8.64 um | r02 |
 | Northern 8% free of partitions and macros | required | core ends at 376.0 of 414.7 um | r04 |
-| Clock insertion delay | 595 ps flat | 194.1 ps from the top's port to the partition clock pins, then 194.7 ps (class) and 178.5 ps (update) inside; about 389 ps summed, not measured flat | r04 |
-| Clock skew | 100 ps flat | 17.5 ps (class), 21.6 ps (update), 24.3 ps between partition clock pins, 19.0 ps among the top's registers; not measured flat | r04 |
-| SLVT share | at most 32% | see r05, under 32% at every level and in total | r05 |
-| Static IR drop | 3% per rail | the partitions pass sign-off's 1.0% share; the top's drop, with a partition's added, is not run | r05 |
-| Idle standard-cell power | 15% of full load | not measured | |
-| Scan chains | per clock, through the top | 10 chains at the top, every chain shifted in simulation | r05 |
+| Clock insertion delay | 595 ps | `core_clk` 314.3 to 343.4 ps flat over 17,099 register and macro clock pins; `reg_clk` 111.6 to 115.0 ps | r08 |
+| Clock skew | 100 ps | 29.1 ps (`core_clk`), 3.3 ps (`reg_clk`), flat | r08 |
+| SLVT share | at most 32% | 9.4% in total, under 32% at every level | r05 |
+| Static IR drop | 3% per rail | 2.13% (VDD) and 2.17% (VSS), the top's 1.67% and 1.69% with the worst partition's 0.46% and 0.48% added | r07 |
+| Idle standard-cell power | 15% of full load | 8.77% (3.541 mW idle, 40.390 mW at 875 M/s, TT) | r08 |
+| Scan chains | per clock, through the top | 10 chains at the top through every partition chain, every chain shifted in simulation | r05, r07 |
 
 ## Using the repository
 
@@ -66,12 +74,12 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | The test command: testbench and mutants through sign-off, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check and its failing case |
+| `make check` | The test command: testbench, coverage and mutants through sign-off, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check and its failing case |
 | `make synth` | Synthesis of every level |
 | `make place` | Every level from floorplan to placed timing |
 | `make route` | Every level to GDS |
 | `make signoff` | Every level to GDS, the whole sign-off run of each, and the project's own checks |
-| `make project-checks` | Scan shift simulation, four-state simulation, SLVT share and floorplan checks, each with its failing case |
+| `make project-checks` | Scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio, each with its failing case; run after the sign-off runs, whose views and reports it reads |
 
 ## Documents
 
