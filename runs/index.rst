@@ -72,7 +72,7 @@ record beside it has the report lines, the diagnosis and the fix.
      - 16.4 / 8.2 mW
    * - `r07 <r07_top_signoff.rst>`_ whole sign-off of every level
      - ``34a22a0``
-     - whole sign-off runs, all levels
+     - whole sign-off runs, SIGNOFF PASS at every level
      - +7.6 / +16.0 / +77.2
      - 0
      - +5.9 / +4.9 / +12.7

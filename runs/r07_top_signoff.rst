@@ -133,8 +133,9 @@ The top's whole run takes about three hours on this machine when another run
 shares it, most of it in routing, IR and DRC over the 3.75 million filler cells
 of its empty area.
 
-A whole run with the mended pending list was then started on the same build.
-Its result is not recorded here.
+The whole run with the mended pending list, on the same build, passed::
+
+    SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The clean checkout's ``make signoff`` had rebuilt every level and passed both
 partitions when its top run was stopped, because two whole runs of the top at

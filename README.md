@@ -12,16 +12,14 @@ of a class partition and one update partition, 37 SRAMs in all.
 
 ## Status
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS, the top's
-whole run is not yet recorded as passed, and two targets of the specification
-are open: the placed cell count and the short revision.
+The design is **not signed off**. Every level gives SIGNOFF PASS in the base
+outline, and two targets of the specification are open: the placed cell count
+and the short revision.
 
 - `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** (28 checks passed,
   lock included) in `make signoff` from a clean checkout of `34a22a0` (r07).
-- `lpm_top` passed every check that judges the design in a whole run on the
-  project's build of the same commit, with 27 checks passed. That run failed only on three rows of the
-  pending list under which nothing failed any more, which were then removed
-  (r07). The whole run with the mended list has not been recorded as finished.
+- `lpm_top` gave **SIGNOFF PASS** (29 checks passed, lock and levels included)
+  in a whole run on the project's build of the same commit (r07).
 - The project's own checks pass on the same build: flat timing at SS and FF in
   both modes, flat clock skew and insertion delay, the levels' IR drop added
   per rail, the idle power ratio, scan shift through every chain, four-state
