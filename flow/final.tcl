@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage
 set_wire_estimates
 
-# Fill every gap in the rows
-# Plain fillers only: decap cells carry metal that can break spacing to routed wires.
+# Fill every gap in the rows with the level's fill cells, the widest first
 filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose

@@ -200,6 +200,50 @@ dict for {bit chain} $chains {
   dict set chains $bit flops [concat $flops [list $end]]
 }
 
+# Take the chain order of another revision where one is given
+# The flops are the same registers in every revision, so each chain keeps its order and the
+# test patterns of one revision serve the other.
+if {[info exists SCAN_ORDER] && $SCAN_ORDER ne ""} {
+  source $SCAN_ORDER
+  set placed_flops {}
+  dict for {bit chain} $chains {
+    if {[dict exists $chain flops]} {
+      lappend placed_flops {*}[lmap flop [dict get $chain flops] {$flop getName}]
+    }
+  }
+  set ordered_flops {}
+  dict for {bit names} $scan_order {
+    if {![dict exists $chains $bit]} {
+      error "scan order names chain $bit, which this level does not have"
+    }
+    set flops {}
+    foreach name $names {
+      set flop [$block findInst $name]
+      if {$flop eq "NULL"} {
+        error "scan order names $name, which is not in the design"
+      }
+      lappend flops $flop
+      lappend ordered_flops $name
+    }
+    dict set chains $bit flops $flops
+  }
+  if {[lsort $placed_flops] ne [lsort $ordered_flops]} {
+    error "scan order of $SCAN_ORDER does not hold exactly the scan flops of this design"
+  }
+  puts "Scan order taken from $SCAN_ORDER"
+}
+
+# Record the chain order
+set order_file [open $::env(STAGE_DIR)/scan_order.tcl w]
+puts $order_file "# Scan chain order of $::level, written by the scan stitch stage"
+puts $order_file "set scan_order \[dict create\]"
+dict for {bit chain} $chains {
+  if {[dict exists $chain flops]} {
+    puts $order_file [list dict set scan_order $bit [lmap flop [dict get $chain flops] {$flop getName}]]
+  }
+}
+close $order_file
+
 # Stitch the chains
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 dict for {bit chain} $chains {

@@ -7,9 +7,8 @@ set BLOCKS {lpm_class lpm_update}
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* CKINVDC*}
 
 # Outline
-# The base outline follows from the partitions unless BASE_DIE_HEIGHT fixes it. The short
-# revision sets DIE_HEIGHT, and PIN_PLACEMENT to the base floorplan's pins.tcl, so that
-# everything else stays where the base puts it.
+# The base outline follows from the partitions unless BASE_DIE_HEIGHT fixes it. A revision
+# changes the outline in a settings file of its own, read last.
 set BASE_DIE_HEIGHT {}
 set DIE_HEIGHT {}
 set DIE_ASPECT_RATIO 1.6
@@ -50,6 +49,7 @@ set PLACE_DENSITY 0.60
 set SCAN_CHAINS {{0 core_clk} {1 core_clk} {2 core_clk} {3 core_clk} {4 core_clk}
                  {5 core_clk} {6 core_clk} {7 core_clk} {8 core_clk} {9 reg_clk}}
 set SYNC_FIRST_STAGE {\.stage\[0\]}
+set SCAN_ORDER {}
 set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
 set SCAN_ENABLE_FANOUT 24
 
@@ -90,5 +90,16 @@ set ECO_ROUNDS 3
 set ECO_HOLD_MARGIN 5
 
 # Fill
-set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# The top's own cells stand on about 1% of its rows. Decap cells, widest first, fill the rest:
+# they decouple the supplies, and one DECAPx10 takes the place of eleven plain fillers, which
+# keeps the final database, the GDS and every sign-off step that reads them eleven times
+# smaller in cells. Plain fillers close the gaps narrower than the smallest decap.
+set FILL_CELLS {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                DECAPx1_ASAP7_75t_R
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Revision
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] $::env(REVISION).tcl]
+}
