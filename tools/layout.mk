@@ -69,7 +69,7 @@ abstract_files = $(foreach part,$(PARTITIONS_$(1)),$(BUILD)/$(part)/abstract/$(p
 
 # Run one layout script in a folder, with the level's environment
 # $(1) level, $(2) stage folder, $(3) script, $(4) input database, $(5) timing corner,
-# $(6) corners of a repair session, $(7) threads
+# $(6) corners of a repair session, $(7) threads, $(8) revision
 define run_layout
 	@mkdir -p $(2)
 	@echo "layout: $(1) $(notdir $(2))"
@@ -77,7 +77,7 @@ define run_layout
 	cd $(2) && LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
 	  NETLIST=$(abspath $(NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
 	  STAGE_IN=$(if $(4),$(abspath $(4))) STAGE_DIR=$(abspath $(2)) LIB_CORNER=$(or $(5),ss) \
-	  LIB_CORNERS="$(6)" LAYOUT_THREADS=$(or $(7),$(LAYOUT_THREADS)) \
+	  LIB_CORNERS="$(6)" LAYOUT_THREADS=$(or $(7),$(LAYOUT_THREADS)) REVISION=$(8) \
 	  $(LAYOUT_EXE) -exit -no_splash -threads $(or $(7),$(LAYOUT_THREADS)) $(abspath $(3)) > $(notdir $(2)).log 2>&1; \
 	status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" > $(abspath $(2))/runtime.txt; \
@@ -100,20 +100,36 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# Revisions of a level beside its base, each built in a folder of its own
+# A revision reads its level's netlist, constraints and settings, then its own settings file,
+# and takes the base's pin placement and scan order.
+REVISIONS_lpm_top := short
+revision_folder = $(if $(2),$(1)_$(2),$(1))
+revision_inputs_floorplan = $(BUILD)/$(1)/floorplan/pins.tcl
+revision_inputs_scan_stitch = $(BUILD)/$(1)/scan_stitch/scan_order.tcl
+TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision))
+
+# Side files of the base's stages
+$(BUILD)/lpm_top/floorplan/pins.tcl: $(BUILD)/lpm_top/floorplan/lpm_top.odb
+	@test -f $@
+$(BUILD)/lpm_top/scan_stitch/scan_order.tcl: $(BUILD)/lpm_top/scan_stitch/lpm_top.odb
+	@test -f $@
+
 # Stage rules of one level and one stage
-# $(1) level, $(2) stage
+# $(1) level, $(2) stage, $(3) revision or empty for the base
 define layout_stage
-$(BUILD)/$(1)/$(2)/inputs.sha256: FORCE flow/setup.tcl flow/common.tcl flow/$(1)/settings.tcl $(stage_script_$(2)) \
-    $(if $(stage_before_$(2)),$(BUILD)/$(1)/$(stage_before_$(2))/$(1).odb,$(NETLIST_$(1)) flow/$(1)/floorplan.tcl) \
+$(BUILD)/$(call revision_folder,$(1),$(3))/$(2)/inputs.sha256: FORCE flow/setup.tcl flow/common.tcl flow/$(1)/settings.tcl \
+    $(if $(3),flow/$(1)/$(3).tcl $(call revision_inputs_$(2),$(1))) $(stage_script_$(2)) \
+    $(if $(stage_before_$(2)),$(BUILD)/$(call revision_folder,$(1),$(3))/$(stage_before_$(2))/$(1).odb,$(NETLIST_$(1)) flow/$(1)/floorplan.tcl) \
     $(if $(filter $(2),$(timed_stages)),$(SDC_$(1))) \
     $(call abstract_files,$(1))
 	$$(call update_stamp,$$@,$$(filter-out FORCE,$$^))
 
-$(BUILD)/$(1)/$(2)/$(1).odb $(BUILD)/$(1)/$(2)/$(1).def $(BUILD)/$(1)/$(2)/$(1).v &: $(BUILD)/$(1)/$(2)/inputs.sha256
-	$$(call run_layout,$(1),$(BUILD)/$(1)/$(2),$(stage_script_$(2)),$(if $(stage_before_$(2)),$(BUILD)/$(1)/$(stage_before_$(2))/$(1).odb),,$(stage_corners_$(2)),$(stage_threads_$(2)))
+$(BUILD)/$(call revision_folder,$(1),$(3))/$(2)/$(1).odb $(BUILD)/$(call revision_folder,$(1),$(3))/$(2)/$(1).def $(BUILD)/$(call revision_folder,$(1),$(3))/$(2)/$(1).v &: $(BUILD)/$(call revision_folder,$(1),$(3))/$(2)/inputs.sha256
+	$$(call run_layout,$(1),$(BUILD)/$(call revision_folder,$(1),$(3))/$(2),$(stage_script_$(2)),$(if $(stage_before_$(2)),$(BUILD)/$(call revision_folder,$(1),$(3))/$(stage_before_$(2))/$(1).odb),,$(stage_corners_$(2)),$(stage_threads_$(2)),$(3))
 
-.PHONY: $(or $(stage_target_$(2)),$(2))-$(1)
-$(or $(stage_target_$(2)),$(2))-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
+.PHONY: $(or $(stage_target_$(2)),$(2))-$(call revision_folder,$(1),$(3))
+$(or $(stage_target_$(2)),$(2))-$(call revision_folder,$(1),$(3)): $(BUILD)/$(call revision_folder,$(1),$(3))/$(2)/$(1).odb
 endef
 
 # Placed timing, which fails on unconstrained endpoints and unmatched constraints
@@ -143,6 +159,7 @@ runs/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).odb
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach revision,$(REVISIONS_lpm_top),$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,lpm_top,$(stage),$(revision)))))
 $(foreach level,$(LEVELS),$(eval $(call layout_timing,$(level))))
 
 PICTURE_RESOLUTION_lpm_class := 0.25
@@ -177,12 +194,12 @@ MACROS_lpm_class := fakeram_256x128
 MACROS_lpm_update := fakeregfile_64x64
 MACROS_lpm_top := fakeram7_256x256 fakeram7_2048x39
 
-# $(1) level
+# $(1) level, $(2) revision or empty for the base
 define layout_gds
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/merge_gds.py \
+$(BUILD)/$(call revision_folder,$(1),$(2))/final/$(1).gds: $(BUILD)/$(call revision_folder,$(1),$(2))/final/$(1).def flow/merge_gds.py \
     $(foreach part,$(PARTITIONS_$(1)),$(BUILD)/$(part)/final/$(part).gds $(BUILD)/$(part)/abstract/$(part).lef)
-	@echo "gds: $(1)"
-	@cd $(BUILD)/$(1)/final && $(PYTHON_EXE) $(abspath flow/merge_gds.py) --def $(1).def --top $(1) \
+	@echo "gds: $(call revision_folder,$(1),$(2))"
+	@cd $(BUILD)/$(call revision_folder,$(1),$(2))/final && $(PYTHON_EXE) $(abspath flow/merge_gds.py) --def $(1).def --top $(1) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -191,25 +208,26 @@ $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/merge_gds.py \
 	  --gds $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  $(if $(PARTITIONS_$(1)),--blocks $(foreach part,$(PARTITIONS_$(1)),$(abspath $(BUILD)/$(part)/final/$(part).gds))) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(1).gds > gds.log 2>&1 \
-	  || { tail -5 gds.log; echo "gds: $(1) failed"; rm -f $(1).gds; exit 1; }
+	  || { tail -5 gds.log; echo "gds: $(call revision_folder,$(1),$(2)) failed"; rm -f $(1).gds; exit 1; }
 
-.PHONY: gds-$(1) route-$(1) picture-routed-$(1)
-gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+.PHONY: gds-$(call revision_folder,$(1),$(2)) route-$(call revision_folder,$(1),$(2)) picture-routed-$(call revision_folder,$(1),$(2))
+gds-$(call revision_folder,$(1),$(2)): $(BUILD)/$(call revision_folder,$(1),$(2))/final/$(1).gds
 
-route-$(1): $(BUILD)/$(1)/final/$(1).gds
+route-$(call revision_folder,$(1),$(2)): $(BUILD)/$(call revision_folder,$(1),$(2))/final/$(1).gds
 
 # Picture of the routed level
-picture-routed-$(1): runs/$(1)_routed.png
+picture-routed-$(call revision_folder,$(1),$(2)): runs/$(call revision_folder,$(1),$(2))_routed.png
 
-runs/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).def
-	@echo "picture: $(1) routed"
-	@LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
-	  PICTURE_DEF=$(abspath $(BUILD)/$(1)/final/$(1).def) PICTURE=$(abspath $$@) \
+runs/$(call revision_folder,$(1),$(2))_routed.png: $(BUILD)/$(call revision_folder,$(1),$(2))/final/$(1).def
+	@echo "picture: $(call revision_folder,$(1),$(2)) routed"
+	@LEVEL=$(1) REVISION=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
+	  PICTURE_DEF=$(abspath $(BUILD)/$(call revision_folder,$(1),$(2))/final/$(1).def) PICTURE=$(abspath $$@) \
 	  PICTURE_RESOLUTION=$$(PICTURE_RESOLUTION_ROUTED_$(1)) QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+	  $(PICTURE_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/$(call revision_folder,$(1),$(2))/final/picture.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_gds,$(level))))
+$(foreach revision,$(REVISIONS_lpm_top),$(eval $(call layout_gds,lpm_top,$(revision))))
 
 # Routed wires make a picture heavier, so these are coarser, to stay under 300 KB
 PICTURE_RESOLUTION_ROUTED_lpm_class := 0.32
@@ -217,16 +235,18 @@ PICTURE_RESOLUTION_ROUTED_lpm_update := 0.2
 PICTURE_RESOLUTION_ROUTED_lpm_top := 1.2
 
 # Floorplan and scan check of a placed level
-# $(1) level
+# $(1) level, $(2) revision or empty for the base
 define layout_check
-.PHONY: floorplan-check-$(1)
-floorplan-check-$(1): $(BUILD)/$(1)/place/$(1).odb
-	@cd $(BUILD)/$(1)/place && LEVEL=$(1) CHECK_DB=$(abspath $(BUILD)/$(1)/place/$(1).odb) \
+.PHONY: floorplan-check-$(call revision_folder,$(1),$(2))
+floorplan-check-$(call revision_folder,$(1),$(2)): $(BUILD)/$(call revision_folder,$(1),$(2))/place/$(1).odb
+	@cd $(BUILD)/$(call revision_folder,$(1),$(2))/place && LEVEL=$(1) REVISION=$(2) \
+	  CHECK_DB=$(abspath $(BUILD)/$(call revision_folder,$(1),$(2))/place/$(1).odb) \
 	  $(LAYOUT_EXE) -exit -no_splash $(abspath flow/check_floorplan.tcl) 2>&1 | grep -v '^read \|^generated-by' ; \
-	  exit $${PIPESTATUS[0]}
+	  exit $$$${PIPESTATUS[0]}
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_check,$(level))))
+$(foreach revision,$(REVISIONS_lpm_top),$(eval $(call layout_check,lpm_top,$(revision))))
 
 # The check must fail on a damaged copy of the placed class partition
 .PHONY: floorplan-check-damaged
