@@ -22,7 +22,7 @@ synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
 
-route: $(addprefix route-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS)) $(foreach revision,$(REVISIONS_lpm_top),route-lpm_top_$(revision))
 
 # run the testbench through sign-off
 bench:
@@ -52,21 +52,40 @@ project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share v
   floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-damaged \
   flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged
 
-# supply feed points of the top, from its routed DEF
-power-sources: route-lpm_top
-	python3 scripts/power_sources.py $(BUILD)/lpm_top/final/lpm_top.def --out signoff/lpm_top.sources.toml
+# supply feed points of each revision of the top, from its routed DEF
+power-sources: $(foreach folder,$(TOP_FOLDERS),signoff/$(folder).sources.toml)
 
-# every level from a clean checkout to GDS, then sign-off of each and the project's checks
-# Each level is judged even when an earlier one fails, and the target fails unless every
-# level gives SIGNOFF PASS and every check of the project passes.
-signoff: route power-sources
-	status=0; \
-	mkdir -p $(BUILD)/signoff; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml 2>&1 | tee $(BUILD)/signoff/$$level.log; \
-	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$level.log || status=1; \
+signoff/%.sources.toml: $(BUILD)/%/final/lpm_top.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< --out $@
+
+# every level from a clean checkout to GDS, then sign-off of each and the project's own checks
+# The partitions' runs go side by side, then both revisions of the top, whose levels check
+# reads the partitions' verdicts. Each run is judged even when another fails, and the target
+# fails unless every run gives SIGNOFF PASS and every check of the project passes.
+SIGNOFF_CORES := 7
+SIGNOFF_FLAGS :=
+SIGNOFF_PARTITIONS := lpm_class lpm_update
+SIGNOFF_TOPS := $(TOP_FOLDERS)
+
+define run_signoff_group
+	for config in $(1); do \
+	  ( signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1; \
+	    tail -1 $(BUILD)/signoff/$$config.log ) & \
 	done; \
+	wait
+endef
+
+signoff: route power-sources
+	@mkdir -p $(BUILD)/signoff
+	@date +"signoff: start %F %T"
+	@$(call run_signoff_group,$(SIGNOFF_PARTITIONS))
+	@$(call run_signoff_group,$(SIGNOFF_TOPS))
+	@status=0; \
 	$(MAKE) project-checks || status=1; \
+	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || { echo "signoff: $$config is not signed off"; status=1; }; \
+	done; \
+	date +"signoff: end %F %T"; \
 	exit $$status
 
 clean-signoff:

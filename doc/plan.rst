@@ -53,8 +53,8 @@ writes, and makes room in a class with a breadth-first kick-out search.
      - 677 x 423 um die
      - not limited
 
-The block holds 37 SRAMs and about 126,000 placed cells. Utilisation of a
-partition is its standard-cell and macro area over its core area.
+The block holds 37 SRAMs. Utilisation of a partition is its standard-cell and
+macro area over its core area.
 
 The sizing parameter is ``WAYS``, the number of ways per class. It stands in
 ``lpm_pkg`` and not as a module parameter, so that the partitions are
@@ -83,6 +83,62 @@ cells. It does not change the lookup rate.
      - 4
      - 6
      - 8
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements give about 126,000 placed cells as a trial estimate, the sum
+of 24,000 cells for each class, 18,000 for the update partition and 12,000 for
+the top's own logic. The first synthesis (run r01) showed that the class needs
+far fewer. Most of its width lives in the eight SRAMs, and the hash, correction
+and compare logic of four ways synthesizes to about 5,200 logic cells. ``WAYS``
+stays at 4, because it is the only accepted value that gives the 37 SRAMs, and
+five ways would add about 7,000 cells and 8 SRAMs, which meets neither figure.
+No logic is added to reach a cell count.
+
+The planned size is therefore corrected to the measured counts of the routed
+levels, taps and fill excluded. The class and update figures are those of
+their sign-off runs (r06), and the top's are those of each revision's sign-off
+run (r09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Trial estimate
+     - Synthesized
+     - Planned (placed after routing)
+   * - ``lpm_class``, each of four
+     - 24,000
+     - 10,823
+     - 13,880
+   * - ``lpm_update``
+     - 18,000
+     - 15,370
+     - 18,098
+   * - ``lpm_top``, own cells, base revision
+     - 12,000
+     - 3,976
+     - 10,119
+   * - ``lpm_top``, own cells, short revision
+     - 12,000
+     - 3,976
+     - 10,727
+   * - Block, base revision
+     - 126,000
+     - 62,638
+     - 83,737
+   * - Block, short revision
+     - 126,000
+     - 62,638
+     - 84,345
+
+The top's own count more than doubles from synthesis to routing, because the
+ports get buffers, the hold padding at the ports and the clock tree that reaches
+five partitions and three SRAMs are added in layout. The short revision has
+608 more cells than the base, almost all of them buffers added by timing repair
+and hold padding in a placement that differs from the base's.
 
 Units
 -----
@@ -1010,6 +1066,15 @@ Update partition
      - 6,330 um²
    * - Die, with a 2.16 um margin on every side, snapped
      - 84.7 x 82.1 um
+
+The outline is sized for the routed partition. The 8% added to the
+synthesized cell area covers the taps, the scan-enable tree, the clock tree and
+the hold padding, and the last two are only added after placement. The placed
+partition therefore stands at 53.9% against the 55% of the specification, and
+at 56.3% once routed (the floorplan check's figure on the placed and on the
+routed database, run r09). About a quarter of its cells are flops (3,656 of
+15,370), so its clock tree is large for its size. The class partition stands
+at 52.0% placed and 52.5% routed.
 
 The two FIFO RAMs stand back to back at the middle of the north edge, under
 the register port. Each turns its pins outward to the rows beside it, where
