@@ -103,6 +103,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 place_pin -pin_name core_clk -layer $IO_PLACER_V \
   -location [list [expr {$spine_x + $spine_width / 2}] 0] -force_to_die_boundary
 if {$PIN_PLACEMENT ne ""} {
+  # Draw each pin with the base's shape, which place_pin would redraw about its centre
+  proc pin_shape {name layer x_min y_min x_max y_max status} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin placement names $name, which the design does not have"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus $status
+  }
   source $PIN_PLACEMENT
 } else {
   set spread $PIN_SPREAD
@@ -124,4 +137,18 @@ if {$PIN_PLACEMENT ne ""} {
   set_io_pin_constraint -region bottom:$spine_x-[expr {$spine_x + $spine_width}] -pin_names $south_pins
   place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V \
     -write_pin_placement $::env(STAGE_DIR)/pins.tcl
+
+  # Record the shapes of the placed pins for the other revisions
+  set channel [open $::env(STAGE_DIR)/pin_shapes.tcl w]
+  puts $channel "# Pin shapes of the $level floorplan in database units, written by its floorplan stage"
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[pin_side [$bterm getName] $PIN_SIDES] ni {west east south} || [$bterm getName] eq "core_clk"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $channel [list pin_shape [$bterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bpin getPlacementStatus]]
+      }
+    }
+  }
+  close $channel
 }

@@ -8,10 +8,10 @@ set BASE_DIE_HEIGHT 414.72
 set DIE_HEIGHT 381.54
 
 # Pins and scan chains of the base
-# The west, east and south pins take the base floorplan's coordinates, and the north pins
+# The west, east and south pins take the base floorplan's shapes, and the north pins
 # follow the update partition's pins as in the base. The chains keep the base order, so one
 # set of test patterns serves both revisions.
 if {[info exists ::build_root]} {
-  set PIN_PLACEMENT [file join $::build_root lpm_top floorplan pins.tcl]
+  set PIN_PLACEMENT [file join $::build_root lpm_top floorplan pin_shapes.tcl]
   set SCAN_ORDER [file join $::build_root lpm_top scan_stitch scan_order.tcl]
 }
