@@ -6,6 +6,8 @@ set constraints_dir $::env(CONSTRAINTS_DIR)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set report_dir $::env(FLAT_REPORT_DIR)
+set top_folder $::env(FLAT_TOP_FOLDER)
+set top_run $::env(FLAT_TOP_RUN)
 set case_script [expr {[info exists ::env(FLAT_CASE)] ? $::env(FLAT_CASE) : ""}]
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 set_thread_count $thread_count
@@ -23,7 +25,7 @@ set insertion_limit 595.0
 set skew_limit 100.0
 
 # Read the cells and macros of one corner
-puts "flat_timing: $mode mode at the $corner corner"
+puts "flat_timing: $top_folder in $mode mode at the $corner corner"
 define_corners $corner
 set corner_tag [string toupper $corner]
 foreach vt $vt_list {
@@ -39,13 +41,13 @@ foreach master $macro_masters {
 
 # Final netlist and parasitics of a level
 # Sign-off's own export and extraction are the reference, and the flow's serve before the
-# levels have been signed off.
+# levels have been signed off. The top's come from the revision's own folder and run.
 proc level_views {level} {
   if {$::env(FLAT_VIEWS) eq "signoff"} {
-    set folder $::build_root/signoff/$level
+    set folder [expr {$level eq "lpm_top" ? $::top_run : "$::build_root/signoff/$level"}]
     set views [list $folder/layout/final.v $folder/parasitics/[string toupper $::corner].spef]
   } else {
-    set folder $::build_root/$level/final
+    set folder $::build_root/[expr {$level eq "lpm_top" ? $::top_folder : $level}]/final
     set views [list $folder/$level.v $folder/$level.spef]
   }
   foreach view $views {
@@ -101,7 +103,7 @@ if {$case_script ne ""} {
 
 # Count the failing endpoints of each check
 set failures {}
-set lines [list "mode $mode" "corner $corner"]
+set lines [list "top $top_folder" "views $::env(FLAT_VIEWS)" "mode $mode" "corner $corner"]
 foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
@@ -178,8 +180,8 @@ foreach failure $failures {
 }
 close $channel
 if {[llength $failures]} {
-  puts "flat_timing: FAIL $mode $corner: [join $failures {, }]"
+  puts "flat_timing: FAIL $top_folder $mode $corner: [join $failures {, }]"
   exit 1
 }
-puts "flat_timing: PASS $mode $corner"
+puts "flat_timing: PASS $top_folder $mode $corner"
 exit 0

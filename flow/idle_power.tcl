@@ -4,6 +4,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_root $::env(BUILD_ROOT)
 set constraints_dir $::env(CONSTRAINTS_DIR)
 set report_dir $::env(POWER_REPORT_DIR)
+set top_folder $::env(POWER_TOP_FOLDER)
 set scope $::env(POWER_SCOPE)
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 set_thread_count $thread_count
@@ -22,7 +23,7 @@ set annotated_min 99.0
 set unknown_max 1.0
 
 # Write the summary and stop, after a failure that leaves nothing to measure
-set figures {}
+set figures [list "top $top_folder"]
 proc stop_with {reason} {
   set channel [open $::report_dir/summary.txt w]
   puts $channel [join [concat $::figures [list "result FAIL" "fail $reason"]] "\n"]
@@ -44,24 +45,26 @@ foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }
 
-# Link the final netlists of every level
-foreach level {lpm_class lpm_update lpm_top} {
-  foreach view [list $build_root/$level/final/$level.v $build_root/$level/final/$level.spef] {
+# Link the final netlists of every level, the top's from the revision's folder
+set final_views [dict create lpm_class $build_root/lpm_class/final/lpm_class \
+  lpm_update $build_root/lpm_update/final/lpm_update lpm_top $build_root/$top_folder/final/lpm_top]
+dict for {level views} $final_views {
+  foreach view [list $views.v $views.spef] {
     if {![file exists $view]} {
       stop_with "$view is missing"
     }
   }
-  puts "idle_power: reading $build_root/$level/final/$level.v"
-  read_verilog $build_root/$level/final/$level.v
+  puts "idle_power: reading $views.v"
+  read_verilog $views.v
 }
 link_design lpm_top
 
 # Read the parasitics, each partition's once for every copy
-read_spef $build_root/lpm_top/final/lpm_top.spef
+read_spef [dict get $final_views lpm_top].spef
 dict for {level instances} $partitions {
   foreach instance $instances {
     puts "idle_power: parasitics of $level for $instance"
-    read_spef -path $instance $build_root/$level/final/$level.spef
+    read_spef -path $instance [dict get $final_views $level].spef
   }
 }
 
@@ -295,8 +298,8 @@ if {$load_mw <= 0.0} {
   stop_with "load power is zero"
 }
 set ratio [expr {100.0 * $idle_mw / $load_mw}]
-set figures [list [format "load_mw %.3f" $load_mw] [format "idle_mw %.3f" $idle_mw] \
-  [format "ratio_pct %.2f" $ratio] [format "limit_pct %.1f" $ratio_limit]]
+lappend figures [format "load_mw %.3f" $load_mw] [format "idle_mw %.3f" $idle_mw] \
+  [format "ratio_pct %.2f" $ratio] [format "limit_pct %.1f" $ratio_limit]
 if {$ratio > $ratio_limit} {
   stop_with [format "idle ratio %.2f%% over %.1f%%" $ratio $ratio_limit]
 }

@@ -42,14 +42,15 @@ def main():
 
     top_name, top = read_drops(args.top)
     print(f"ir_total: {top_name}: " + ", ".join(f"{net} {value:.3f}%" for net, value in sorted(top.items())))
+    lines = [f"top {top_name} {args.top}"]
     partitions = []
     for path in args.partition:
         name, drops = read_drops(path)
         print(f"ir_total: {name}: " + ", ".join(f"{net} {value:.3f}%" for net, value in sorted(drops.items())))
+        lines.append(f"partition {name} {path}")
         partitions.append((name, drops))
 
     # Add the worst partition's own drop to the top's on each rail
-    lines = []
     failures = 0
     for net in sorted(top):
         worst_name, worst = None, None
