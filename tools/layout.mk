@@ -105,12 +105,12 @@ FORCE:
 # and takes the base's pin placement and scan order.
 REVISIONS_lpm_top := short
 revision_folder = $(if $(2),$(1)_$(2),$(1))
-revision_inputs_floorplan = $(BUILD)/$(1)/floorplan/pins.tcl
+revision_inputs_floorplan = $(BUILD)/$(1)/floorplan/pin_shapes.tcl
 revision_inputs_scan_stitch = $(BUILD)/$(1)/scan_stitch/scan_order.tcl
 TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision))
 
 # Side files of the base's stages
-$(BUILD)/lpm_top/floorplan/pins.tcl: $(BUILD)/lpm_top/floorplan/lpm_top.odb
+$(BUILD)/lpm_top/floorplan/pin_shapes.tcl: $(BUILD)/lpm_top/floorplan/lpm_top.odb
 	@test -f $@
 $(BUILD)/lpm_top/scan_stitch/scan_order.tcl: $(BUILD)/lpm_top/scan_stitch/lpm_top.odb
 	@test -f $@
@@ -265,36 +265,49 @@ floorplan-check-damaged: $(BUILD)/lpm_class/place/lpm_class.odb
 
 floorplan-check: floorplan-check-lpm_class floorplan-check-damaged
 
-# Flat timing of the whole block, one session for each mode and corner
+# Flat timing of the whole block, one session for each revision, mode and corner
 # The reference views are sign-off's export and extraction of each level. FLAT_VIEWS=flow
 # takes the flow's final netlists and parasitics instead.
 FLAT_VIEWS ?= signoff
 FLAT_MODES := func shift
 FLAT_CORNERS := ss ff
 
-# $(1) folder, $(2) mode, $(3) corner, $(4) views, $(5) damaged case
+# Sign-off run of a revision's folder
+signoff_run_folder = $(BUILD)/signoff/$(1)
+
+# $(1) output folder, $(2) mode, $(3) corner, $(4) views, $(5) damaged case, $(6) revision's folder
 define run_flat_timing
 	@mkdir -p $(1)
 	@cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) CONSTRAINTS_DIR=$(abspath constraints) \
 	  FLAT_VIEWS=$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT_DIR=. FLAT_CASE=$(5) LAYOUT_THREADS=4 \
+	  FLAT_TOP_FOLDER=$(6) FLAT_TOP_RUN=$(abspath $(call signoff_run_folder,$(6))) \
 	  $(LAYOUT_EXE) -exit -no_splash -threads 4 $(abspath flow/flat_timing.tcl) > flat.log 2>&1; \
 	  status=$$?; grep '^flat_timing: \(PASS\|FAIL\)\|^flat_timing: .*\(worst slack\|insertion\)' flat.log; (exit $$status)
 endef
 
+# $(1) revision's folder, $(2) mode, $(3) corner
 define flat_timing_target
-.PHONY: flat-timing-$(1)-$(2)
-flat-timing-$(1)-$(2):
-	$$(call run_flat_timing,$(BUILD)/lpm_top/checks/flat_$(1)_$(2),$(1),$(2),$(FLAT_VIEWS))
+.PHONY: flat-timing-$(1)-$(2)-$(3)
+flat-timing-$(1)-$(2)-$(3):
+	$$(call run_flat_timing,$(BUILD)/$(1)/checks/flat_$(2)_$(3),$(2),$(3),$(FLAT_VIEWS),,$(1))
 endef
 
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_target,$(mode),$(corner)))))
+$(foreach folder,$(TOP_FOLDERS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call flat_timing_target,$(folder),$(mode),$(corner))))))
 
-.PHONY: flat-timing flat-timing-damaged
-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+# Every mode and corner of one revision, and each mode and corner of every revision
+$(foreach folder,$(TOP_FOLDERS),$(eval flat-timing-$(folder): \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(folder)-$(mode)-$(corner)))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval flat-timing-$(mode)-$(corner): \
+  $(foreach folder,$(TOP_FOLDERS),flat-timing-$(folder)-$(mode)-$(corner)))))
+
+.PHONY: flat-timing flat-timing-damaged $(addprefix flat-timing-,$(TOP_FOLDERS)) \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+flat-timing: $(addprefix flat-timing-,$(TOP_FOLDERS))
 
 # The check must fail when one clock buffer inside a partition copy is slowed
 flat-timing-damaged:
-	@$(call run_flat_timing,$(BUILD)/lpm_top/checks/flat_damaged,func,ss,flow,$(abspath tests/cases/flat_timing_slow_clock.tcl)) \
+	@$(call run_flat_timing,$(BUILD)/lpm_top/checks/flat_damaged,func,ss,flow,$(abspath tests/cases/flat_timing_slow_clock.tcl),lpm_top) \
 	  && { echo "flat timing passed a damaged case"; exit 1; } || true
 	@for item in "core_clk insertion" "core_clk skew" "setup slack"; do \
 	  grep -q "^fail $$item" $(BUILD)/lpm_top/checks/flat_damaged/summary.txt \

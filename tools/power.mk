@@ -2,7 +2,6 @@
 
 POPPY ?= poppy
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-POWER_DIR := $(BUILD)/lpm_top/checks/idle_power
 POWER_WORK = $(BUILD_ROOT)/work_power
 POWER_LEVELS := lpm_class lpm_update lpm_top
 POWER_THREADS := 4
@@ -31,27 +30,35 @@ timeout $(POWER_TIMEOUT) $(POPPY) sim $(abspath $(POWER_BENCH_FILES) tests/power
   -initreg random:$(POWER_SEED) --seed $(POWER_SEED) --threads $(POWER_THREADS) +test=workload $(3) > $(1) 2>&1
 endef
 
+# Final views of a level without their suffix, the top's from the revision's folder
+# $(1) level, $(2) revision's folder
+power_views = $(BUILD_ROOT)/$(if $(filter lpm_top,$(1)),$(2),$(1))/final/$(1)
+
 # Simulate both windows and measure them
-# $(1) folder, $(2) damaged case
+# Each run copies the netlists and cell models into a work folder of its own, so that two
+# runs can go side by side.
+# $(1) output folder, $(2) damaged case, $(3) revision's folder, $(4) work folder
 define power_command
 set -o pipefail; \
 fail() { echo "idle-power: FAIL, $$1"; printf 'result FAIL\nfail %s\n' "$$1" > summary.txt; exit 1; }; \
-mkdir -p $(1) $(POWER_WORK)/netlist $(POWER_WORK)/cells && cd $(1) || exit 1; \
+mkdir -p $(1) $(4)/netlist $(4)/cells && cd $(1) || exit 1; \
 rm -f files.f *.log *.saif *.txt *.rpt *.progress; start=$$(date +%s); \
-for level in $(POWER_LEVELS); do \
-  for view in $(BUILD_ROOT)/$$level/final/$$level.v $(BUILD_ROOT)/$$level/final/$$level.spef; do \
+echo "idle-power: final views of $(3) and its partitions"; \
+for views in $(foreach level,$(POWER_LEVELS),$(call power_views,$(level),$(3))); do \
+  level=$$(basename $$views); \
+  for view in $$views.v $$views.spef; do \
     test -f $$view || fail "$$view is missing"; \
   done; \
-  grep -vE '^ *(FILLER|TAPCELL|DECAP)\w* +\S+ +\(\);$$' $(BUILD_ROOT)/$$level/final/$$level.v \
-    > $(POWER_WORK)/netlist/$$level.v || fail "could not copy the $$level netlist"; \
+  grep -vE '^ *(FILLER|TAPCELL|DECAP)\w* +\S+ +\(\);$$' $$views.v \
+    > $(4)/netlist/$$level.v || fail "could not copy the $$level netlist"; \
 done; \
 for vt in R L SL; do \
   for model in $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(POWER_WORK)/cells/$$(basename $$model | sed "s/RVT/$${vt}VT/"); \
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(4)/cells/$$(basename $$model | sed "s/RVT/$${vt}VT/"); \
   done; \
 done; \
-printf '%s\n' $(POWER_WORK)/cells/*.v $(abspath $(POWER_PACKAGES) $(POWER_MACROS)) \
-  $(foreach level,$(POWER_LEVELS),$(POWER_WORK)/netlist/$(level).v) > files.f; \
+printf '%s\n' $(4)/cells/*.v $(abspath $(POWER_PACKAGES) $(POWER_MACROS)) \
+  $(foreach level,$(POWER_LEVELS),$(4)/netlist/$(level).v) > files.f; \
 echo "idle-power: gate-level workload, windows from the bench"; \
 $(call power_sim,window.log,$(2)) || fail "the gate-level workload run failed, see window.log"; \
 grep -q '^BENCH PASS' window.log || fail "the gate-level workload did not pass, see window.log"; \
@@ -78,7 +85,7 @@ for window in load idle; do \
   echo "idle-power: $$window window simulated in $$(( $$(date +%s) - window_start )) s"; \
 done; \
 echo "idle-power: power at the typical corner"; \
-PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) CONSTRAINTS_DIR=$(abspath constraints) POWER_REPORT_DIR=. \
+PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) CONSTRAINTS_DIR=$(abspath constraints) POWER_REPORT_DIR=. POWER_TOP_FOLDER=$(3) \
   POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_LOAD_ACTIVITY=load.saif POWER_IDLE_ACTIVITY=idle.saif \
   POWER_LOAD_NS=$$(awk "BEGIN {print $$load_end - $$load_start}") POWER_IDLE_NS=$$(awk "BEGIN {print $$idle_end - $$idle_start}") \
   LAYOUT_THREADS=$(POWER_THREADS) $(LAYOUT_EXE) -exit -no_splash -threads $(POWER_THREADS) $(abspath flow/idle_power.tcl) > power.log 2>&1; \
@@ -88,17 +95,26 @@ echo "seconds $$(( $$(date +%s) - start ))" >> summary.txt; \
 exit $$status
 endef
 
-.PHONY: idle-power idle-power-damaged
+# One target for each revision of the top
+# $(1) revision's folder
+define idle_power_target
+.PHONY: idle-power-$(1)
+idle-power-$(1):
+	@$$(call power_command,$(BUILD)/$(1)/checks/idle_power,,$(1),$(POWER_WORK)/$(1))
+endef
 
-idle-power:
-	@$(call power_command,$(POWER_DIR))
+$(foreach folder,$(TOP_FOLDERS),$(eval $(call idle_power_target,$(folder))))
+
+.PHONY: idle-power idle-power-damaged
+idle-power: $(addprefix idle-power-,$(TOP_FOLDERS))
 
 # The check must fail when the partitions' root clock gates never close
+POWER_DAMAGE_DIR := $(BUILD)/lpm_top/checks/idle_power/damaged
 idle-power-damaged:
-	@if ( $(call power_command,$(POWER_DIR)/damaged,$(POWER_CASE)) ); then \
+	@if ( $(call power_command,$(POWER_DAMAGE_DIR),$(POWER_CASE),lpm_top,$(POWER_WORK)/lpm_top_damaged) ); then \
 	  echo "idle-power passed the damaged case"; exit 1; fi
-	@grep -q '^power case: root clock gates' $(POWER_DIR)/damaged/idle.log \
+	@grep -q '^power case: root clock gates' $(POWER_DAMAGE_DIR)/idle.log \
 	  || { echo "idle-power did not apply the damaged case"; exit 1; }
-	@grep -q '^fail idle ratio .* over ' $(POWER_DIR)/damaged/summary.txt \
-	  || { echo "idle-power failed the damaged case for another reason:"; grep '^fail' $(POWER_DIR)/damaged/summary.txt; exit 1; }
-	@echo "idle-power failed the damaged case as expected: $$(grep '^fail' $(POWER_DIR)/damaged/summary.txt | cut -c6-)"
+	@grep -q '^fail idle ratio .* over ' $(POWER_DAMAGE_DIR)/summary.txt \
+	  || { echo "idle-power failed the damaged case for another reason:"; grep '^fail' $(POWER_DAMAGE_DIR)/summary.txt; exit 1; }
+	@echo "idle-power failed the damaged case as expected: $$(grep '^fail' $(POWER_DAMAGE_DIR)/summary.txt | cut -c6-)"
