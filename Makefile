@@ -13,6 +13,7 @@ include tools/power.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
+include scripts/revisions.mk
 
 .PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff
 
@@ -45,12 +46,18 @@ early-lpm_top: synth-lpm_top
 	signoff run signoff/lpm_top.toml --early $(BUILD)/lpm_top/synth/lpm_top.v --out $(BUILD)/signoff/early_lpm_top
 
 # test command of the project
-check: mutants place-lpm_class equiv-lpm_class early floorplan-check
+check: mutants place-lpm_class equiv-lpm_class early floorplan-check revision-check-floorplan revision-check-damaged
 
 # the project's own checks of what sign-off does not measure
 project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
-  floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-damaged \
+  floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-lpm_top_short \
+  floorplan-check-damaged revision-check revision-check-damaged \
   flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged
+
+# layouts that the revision checks compare
+revision-check-floorplan: floorplan-lpm_top floorplan-lpm_top_short
+revision-check: route-lpm_top route-lpm_top_short
+revision-check-damaged: floorplan-lpm_top floorplan-lpm_top_short
 
 # supply feed points of each revision of the top, from its routed DEF
 power-sources: $(foreach folder,$(TOP_FOLDERS),signoff/$(folder).sources.toml)
@@ -59,18 +66,21 @@ signoff/%.sources.toml: $(BUILD)/%/final/lpm_top.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< --out $@
 
 # every level from a clean checkout to GDS, then sign-off of each and the project's own checks
-# The partitions' runs go side by side, then both revisions of the top, whose levels check
-# reads the partitions' verdicts. Each run is judged even when another fails, and the target
-# fails unless every run gives SIGNOFF PASS and every check of the project passes.
-SIGNOFF_CORES := 7
+# The partitions' runs go side by side, then the two revisions of the top one after the
+# other, since a top's run holds about 14 GB in its own process and two of them ran this
+# machine out of memory. The tops' levels check reads the partitions' verdicts. Each run is
+# judged even when another fails, and the target fails unless every run gives SIGNOFF PASS
+# and every check of the project passes.
 SIGNOFF_FLAGS :=
 SIGNOFF_PARTITIONS := lpm_class lpm_update
-SIGNOFF_TOPS := $(TOP_FOLDERS)
+SIGNOFF_PARTITION_CORES := 7
+SIGNOFF_TOP_CORES := 14
 
+# $(1) configurations run side by side, $(2) cores of each
 define run_signoff_group
 	for config in $(1); do \
-	  ( signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1; \
-	    tail -1 $(BUILD)/signoff/$$config.log ) & \
+	  ( signoff run signoff/$$config.toml -j $(2) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$$config.log 2>&1; \
+	    date +"signoff: %T $$(tail -1 $(BUILD)/signoff/$$config.log)" ) & \
 	done; \
 	wait
 endef
@@ -78,8 +88,8 @@ endef
 signoff: route power-sources
 	@mkdir -p $(BUILD)/signoff
 	@date +"signoff: start %F %T"
-	@$(call run_signoff_group,$(SIGNOFF_PARTITIONS))
-	@$(call run_signoff_group,$(SIGNOFF_TOPS))
+	@$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_PARTITION_CORES))
+	@$(foreach folder,$(TOP_FOLDERS),$(call run_signoff_group,$(folder),$(SIGNOFF_TOP_CORES));)
 	@status=0; \
 	$(MAKE) project-checks || status=1; \
 	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
