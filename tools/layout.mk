@@ -69,7 +69,7 @@ abstract_files = $(foreach part,$(PARTITIONS_$(1)),$(BUILD)/$(part)/abstract/$(p
 
 # Run one layout script in a folder, with the level's environment
 # $(1) level, $(2) stage folder, $(3) script, $(4) input database, $(5) timing corner,
-# $(6) corners of a repair session, $(7) threads, $(8) revision
+# $(6) corners of a repair session, $(7) threads, $(8) revision, $(9) more environment
 define run_layout
 	@mkdir -p $(2)
 	@echo "layout: $(1) $(notdir $(2))"
@@ -77,7 +77,7 @@ define run_layout
 	cd $(2) && LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
 	  NETLIST=$(abspath $(NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
 	  STAGE_IN=$(if $(4),$(abspath $(4))) STAGE_DIR=$(abspath $(2)) LIB_CORNER=$(or $(5),ss) \
-	  LIB_CORNERS="$(6)" LAYOUT_THREADS=$(or $(7),$(LAYOUT_THREADS)) REVISION=$(8) \
+	  LIB_CORNERS="$(6)" LAYOUT_THREADS=$(or $(7),$(LAYOUT_THREADS)) REVISION=$(8) $(9) \
 	  $(LAYOUT_EXE) -exit -no_splash -threads $(or $(7),$(LAYOUT_THREADS)) $(abspath $(3)) > $(notdir $(2)).log 2>&1; \
 	status=$$?; \
 	echo "$$(( $$(date +%s) - start )) s" > $(abspath $(2))/runtime.txt; \
