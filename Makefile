@@ -9,13 +9,15 @@ BUILD := build
 # tool recipes
 include tools/synth.mk
 include tools/layout.mk
+include tools/handoff.mk
+include tools/models.mk
 include tools/power.mk
 include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/revisions.mk
 
-.PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff
+.PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff handoff
 
 all: route
 
@@ -52,7 +54,13 @@ check: mutants place-lpm_class equiv-lpm_class early floorplan-check revision-ch
 project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
   floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-lpm_top_short \
   floorplan-check-damaged revision-check revision-check-damaged \
-  flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged
+  flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged \
+  handoff-lef-check-damaged handoff-models-check-damaged
+
+# hand-off views of both revisions, with the abstract and the timing models checked against
+# the layout; the models are written from routed databases only
+handoff: handoff-models-check
+handoff-models handoff-models-check: $(foreach folder,$(TOP_FOLDERS),route-$(folder))
 
 # layouts that the revision checks compare
 revision-check-floorplan: floorplan-lpm_top floorplan-lpm_top_short
@@ -85,7 +93,7 @@ define run_signoff_group
 	wait
 endef
 
-signoff: route power-sources
+signoff: route power-sources handoff
 	@mkdir -p $(BUILD)/signoff
 	@date +"signoff: start %F %T"
 	@$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_PARTITION_CORES))

@@ -70,3 +70,16 @@ reason = "asynchronous register port reset pin, released through the update part
 [power.macro_mw]
 fakeram7_256x256 = 3.0
 fakeram7_2048x39 = 3.0
+
+# hand-off views, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lpm_top/lpm_top.lef"
+built = "build/handoff/lpm_top/lpm_top.lef"
+
+[[rebuilt]]
+committed = "views/lpm_top/pins.csv"
+built = "build/handoff/lpm_top/pins.csv"
+
+[[rebuilt]]
+committed = "views/lpm_top/lpm_top_*.lib"
+built = "build/handoff/lpm_top/lpm_top_*.lib"
