@@ -993,9 +993,10 @@ stage of a synchroniser.
      - Chain 0 ``core_clk``, chain 1 ``reg_clk``
    * - ``lpm_top``
      - 10
-     - Chain ``2k + j`` is the top's own flops followed by chain ``j`` of
-       ``u_class<k>``. Chain 8 is top flops followed by the update
-       partition's chain 0, and chain 9 is the update partition's chain 1.
+     - Chain ``2k + j`` is chain ``j`` of ``u_class<k>``, entered from the
+       ``scan_in`` pin, followed by the top's own flops up to ``scan_out``.
+       Chain 8 is the update partition's chain 0 followed by top flops, and
+       chain 9 is the update partition's chain 1.
 
 Floorplan
 ---------
@@ -1139,15 +1140,16 @@ register-port pin stands on the north edge straight above the matching pin of
 the update partition, and ``core_clk``, ``core_rst_n``, ``scan_en`` and the
 scan ports stand on the south edge under the spine.
 
-No partition or macro lies in the northern 8% of the height (33.9 um of
-423.4 um), and the core ends below it. The short revision moves the north
-edge south by that much, to 389.5 um (estimate), and keeps the partitions at
-the same coordinates from the south-west corner. The die height is a variable
-of the top's scripts. The short revision takes its west, east and south pins
-from the base revision's pin placement, and its north pins keep their order
-and x positions because they follow the update partition. Only the top is
-rebuilt, from its floorplan on, with the frozen RTL and the signed-off
-partitions.
+No partition or macro lies in the northern 8% of the height, and the core
+ends below it. As built, the base die is 414.72 um high and its core ends at
+375.984 um. The short revision moves the north edge south by 8% of the base
+height, to 381.54 um, and keeps the core, the partitions, the SRAMs and the
+grid at the same coordinates. The die height is a variable of the top's
+scripts. The short revision draws its west, east and south pins with the base
+revision's shapes, and its north pins keep their order and x positions because
+they follow the update partition. Its scan chains keep the base order, so one
+set of test patterns serves both revisions. Only the top is rebuilt, from its
+floorplan on, with the frozen RTL and the signed-off partitions.
 
 Power grid
 ----------
@@ -1156,7 +1158,7 @@ Each partition builds its grid on M1 to M6 and exports its M6 straps as pins:
 M1 and M2 rails along every row, M5 straps every 5.4 um and M6 straps every
 5.4 um. The SRAMs' M4 supply bars join the M5 straps above them. The top adds
 the same rails and straps in its own area and M7 straps every 10.8 um over the
-whole die, which join the partitions' M6 pins at every crossing. The top's supplies are
+whole core, which join the partitions' M6 pins at every crossing. The top's supplies are
 fed at the crossings of its M7 straps with the DPU's M8 straps, taken as 40 um
 apart. The static IR analysis uses those crossings as point sources and never
 whole straps.
@@ -1252,7 +1254,10 @@ reports both figures from the sustained workload run.
 Ports
 ~~~~~
 
-Port budgets count from the mean clock arrival at the registers.
+Port budgets count from the mean clock arrival at the registers. The top has
+no ``reg_clk`` register of its own, so the register port's budgets count from
+the clock edge at ``reg_clk``. ``scan_en`` is held by case analysis in both
+modes, so its budget is not timed.
 
 .. list-table:: Block ports (``func``)
    :header-rows: 1
