@@ -78,7 +78,10 @@ def main():
 
     if errors:
         sys.exit(f"{errors} errors, no GDS written")
-    result.write(arguments.out)
+    # Leave the dates out of the header, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(arguments.out, options)
     print(f"Wrote {arguments.out}")
 
 
