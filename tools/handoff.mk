@@ -23,6 +23,10 @@ HANDOFF_COMMITTED := $(HANDOFF_LEF) $(HANDOFF_PINS)
 HANDOFF_BLOCK_LEFS := $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(part)/abstract/$(part).lef) \
   $(foreach macro,$(MACROS_lpm_top),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# Parasitics that a stage writes beside its database
+$(BUILD)/%.spef: $(BUILD)/%.odb
+	@test -f $@
+
 # Final folder of a level in one revision
 # $(1) level, $(2) revision folder
 handoff_final = $(BUILD)/$(if $(filter lpm_top,$(1)),$(2),$(1))/final
