@@ -100,7 +100,7 @@ signoff: route power-sources handoff
 	@$(foreach folder,$(TOP_FOLDERS),$(call run_signoff_group,$(folder),$(SIGNOFF_TOP_CORES));)
 	@status=0; \
 	$(MAKE) project-checks || status=1; \
-	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
+	for config in $(SIGNOFF_PARTITIONS) $(TOP_FOLDERS); do \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || { echo "signoff: $$config is not signed off"; status=1; }; \
 	done; \
 	date +"signoff: end %F %T"; \
