@@ -36,6 +36,25 @@ lpm_top,setup_slack_ns,0.077185
 lpm_top,synth_cells,3976
 lpm_top,timed_endpoints,8394
 lpm_top,wire_length_um,343539
+lpm_top_short,bench_idle_end_ns,17025
+lpm_top_short,bench_idle_start_ns,14977
+lpm_top_short,bench_latency_cycles,12
+lpm_top_short,bench_load_end_ns,14707.5
+lpm_top_short,bench_load_start_ns,6515.5
+lpm_top_short,bench_lookup_mps,875
+lpm_top_short,cell_area_um2,1232.97
+lpm_top_short,core_area_um2,246520
+lpm_top_short,die_area_um2,253172
+lpm_top_short,excepted_endpoints,8
+lpm_top_short,exceptions,6
+lpm_top_short,hold_slack_ns,0.011591
+lpm_top_short,max_delays_ns,1
+lpm_top_short,period_ns,1
+lpm_top_short,power_mw,156.833
+lpm_top_short,setup_slack_ns,0.108683
+lpm_top_short,synth_cells,3976
+lpm_top_short,timed_endpoints,8394
+lpm_top_short,wire_length_um,341462
 lpm_update,bench_idle_end_ns,17025
 lpm_update,bench_idle_start_ns,14977
 lpm_update,bench_latency_cycles,12
