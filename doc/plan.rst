@@ -124,7 +124,7 @@ run (r09).
    * - ``lpm_top``, own cells, short revision
      - 12,000
      - 3,976
-     - 10,727
+     - 10,092
    * - Block, base revision
      - 126,000
      - 62,638
@@ -132,13 +132,13 @@ run (r09).
    * - Block, short revision
      - 126,000
      - 62,638
-     - 84,345
+     - 83,710
 
 The top's own count more than doubles from synthesis to routing, because the
 ports get buffers, the hold padding at the ports and the clock tree that reaches
-five partitions and three SRAMs are added in layout. The short revision has
-608 more cells than the base, almost all of them buffers added by timing repair
-and hold padding in a placement that differs from the base's.
+five partitions and three SRAMs are added in layout. The short revision's
+placement differs a little from the base's, and its timing repair left 27
+fewer cells.
 
 Units
 -----

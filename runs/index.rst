@@ -88,8 +88,62 @@ record beside it has the report lines, the diagnosis and the fix.
      - not run
      - not run
      - idle ratio 8.77%
+   * - `r09 <r09_revisions.rst>`_ base top with decaps, first whole run
+     - ``661c2dc``
+     - stopped by the kernel after 16 minutes, out of memory with the next run beside it
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 439,938 instances with fill
+   * - `r09 <r09_revisions.rst>`_ short top, first whole run
+     - ``661c2dc``
+     - stopped after 11 minutes: west and east pins 1 nm deeper than the base's
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 10,727 top cells
+   * - `r09 <r09_revisions.rst>`_ short top, frozen and goals only
+     - ``d57e0fd``
+     - frozen PASS (ports, logic, pin order); goals had no figures in a partial run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not reported
+   * - `r09 <r09_revisions.rst>`_ base top, second whole run
+     - ``661c2dc``
+     - stopped after 12 minutes: the partitions' GDS had new header dates
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reported
+   * - `r09 <r09_revisions.rst>`_ ``make signoff``, clean checkout
+     - ``c80fec0``
+     - both partitions and the base top SIGNOFF PASS; short top FAIL on record only; project checks pass; make's exit status missed the tops
+     - +7.6 / +16.0 / +77.2 / +108.7
+     - 0
+     - +5.9 / +4.9 / +12.7 / +11.6
+     - not reported
+     - drc pass, 0 router violations
+     - 83,737 / 83,710 cells
+   * - `r09 <r09_revisions.rst>`_ short top with ``--record``
+     - ``c80fec0``
+     - SIGNOFF PASS, 31 checks passed; figures recorded
+     - +108.7
+     - 0
+     - +11.6
+     - not reported
+     - drc pass, 0 router violations
+     - 10,092 top cells
 
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.
 
-WNS, hold and overflow are given for ``lpm_class`` / ``lpm_update`` / ``lpm_top``, setup at SS and hold at FF.
+WNS, hold and overflow are given for ``lpm_class`` / ``lpm_update`` / ``lpm_top``, setup at SS and hold at FF, with the short revision of ``lpm_top`` last where a run has both.

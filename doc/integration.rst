@@ -1,0 +1,738 @@
+Raiatea-LPM integration
+=======================
+
+Raiatea-LPM is the IPv6 longest-prefix-match engine of the DPU. It is
+delivered as one hardened block, ``lpm_top``, built in ASAP7 and closed at
+1.0 GHz at the SS corner. The top holds four copies of the class partition
+(``u_class0`` to ``u_class3``), the update partition (``u_update``) and three
+SRAMs of its own, 37 SRAMs in all. Lookups enter on the west edge and results
+leave on the east edge. The APB register port is on the north edge, and the
+clocks, resets and scan ports are on the south edge. What the block does at its
+ports is specified in Raiatea-LPM interface, and how it is built in
+Raiatea-LPM plan.
+
+The block and its two outlines
+------------------------------
+
+The block comes in two revisions of one design. Both have the same core, the
+same partitions and SRAMs at the same coordinates from the south-west corner,
+the same pins and the same logic. The short revision takes the base's logic,
+scan chain order and pin order, and only its north edge lies further south, by
+8% of the base height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - Short
+   * - Hand-off folder
+     - ``lpm_top``
+     - ``lpm_top_short``
+   * - Die
+     - 663.552 x 414.72 um
+     - 663.552 x 381.54 um
+   * - Die area
+     - 275,188 um²
+     - 253,172 um²
+   * - Core top
+     - 375.984 um
+     - 375.984 um
+   * - Height between core top and north edge
+     - 38.7 um
+     - 5.556 um
+   * - North pins at
+     - y = 414.72 um
+     - y = 381.54 um
+
+The west, east and south pins have the same coordinates in both revisions. The
+north pins keep their order and x positions and stand on the new edge. The cell
+in both is named ``lpm_top``, so your netlist instantiates the same name
+whichever revision you place.
+
+Use the short revision where the DPU needs the strip north of the block. It
+gives back 33.18 um over the whole width of 663.552 um. The 5.556 um that stay
+inside its outline above the core hold no rows or cells, and the wires from the
+north pins to the update partition cross them. Where the DPU does not need that
+strip, you can use either revision, and the base is the outline that the block
+was planned for.
+
+The two netlists are not the same byte for byte. The short revision was placed
+and repaired on the shorter outline, and its top holds 10,092 placed cells
+against the base's 10,119 (Raiatea-LPM plan, section Planned size). The
+logic, ports and pin order are held to the base's by the short revision's
+sign-off.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions into
+``build/handoff/lpm_top/`` and ``build/handoff/lpm_top_short/``, and checks
+each abstract against its final DEF. The small text views are committed under
+``views/lpm_top/`` and ``views/lpm_top_short/`` (``make handoff-views`` and
+``make handoff-models-views`` copy them there). Build the views from the commit
+that the release note names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 24 10
+
+   * - File
+     - Content
+     - Use
+     - Committed
+   * - ``lpm_top.gds``
+     - Layout of the top with both partitions merged
+     - Chip GDS merge
+     - no
+   * - ``lpm_top.lef``
+     - Abstract with the outline, 251 signal pins, the supply straps as
+       pins and the obstructions
+     - Chip floorplan and routing
+     - yes
+   * - ``lpm_top_ss.lib``, ``lpm_top_tt.lib``, ``lpm_top_ff.lib``
+     - Timing model of the top in the functional mode, one per corner
+     - Chip timing with the abstract
+     - yes
+   * - ``lpm_top.v``, ``lpm_class.v``, ``lpm_update.v``
+     - Final netlists of the three levels, scan included
+     - Flat timing, LVS, simulation, test patterns
+     - no
+   * - ``lpm_top_ss.spef``, ``lpm_top_tt.spef``, ``lpm_top_ff.spef``, and the
+       same three for ``lpm_class`` and ``lpm_update``
+     - Parasitics of each level's final layout
+     - Flat timing
+     - no
+   * - ``lpm_top.func.sdc``, ``lpm_top.shift.sdc``
+     - Block constraints with the budgets' reference register named
+     - Flat timing, port budgets
+     - no
+   * - ``pins.csv``
+     - Name, direction, layer, edge, centre and size of each pin
+     - Pin checks against the DPU floorplan
+     - yes
+   * - ``model_check.txt``
+     - The models against flat timing at SS and FF
+     - Accuracy of the models
+     - no
+
+The partition netlists and parasitics are the same files in both folders. The
+top's files differ between the revisions.
+
+The kit has one RC model, so the SPEF files of SS, TT and FF hold the same
+extraction of the final layout, and their first line says so. Take the corner
+from the cell views, not from the parasitics.
+
+The kit has no layout for its SRAMs. The 37 SRAMs in the GDS are empty
+boxes, and each has a typical-corner Liberty view only. Chip DRC and LVS
+must treat these cells as black boxes. For flat timing you also need the kit's
+standard-cell views and the SRAMs' typical views, which the hand-off does not
+copy.
+
+Pins and budgets
+----------------
+
+The pins stand on the four edges by interface. West and east pins are on M6,
+north and south pins on M5. The span gives the range of pin centres along
+the edge.
+
+The block was closed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
+load of 10 fF on each output. Keep each driver at least that strong and each
+load at most that, or time the port with your figures.
+
+.. list-table:: West edge, lookups (``core_clk``)
+   :header-rows: 1
+   :widths: 34 10 10 16 15 15
+
+   * - Ports
+     - Pins
+     - Layer
+     - Span in y
+     - Delay max
+     - Delay min
+   * - ``lk_valid``, ``lk_key[75:0]``, ``lk_tag[15:0]`` in
+     - 93
+     - M6
+     - 182.9 to 220.9 um
+     - 450 ps
+     - 0 ps
+   * - ``lk_ready`` out
+     - 1
+     - M6
+     - same
+     - 400 ps
+     - 0 ps
+
+.. list-table:: East edge, results (``core_clk``)
+   :header-rows: 1
+   :widths: 34 10 10 16 15 15
+
+   * - Ports
+     - Pins
+     - Layer
+     - Span in y
+     - Delay max
+     - Delay min
+   * - ``rs_valid``, ``rs_tag[15:0]``, ``rs_hit``, ``rs_nexthop[31:0]``,
+       ``rs_error`` out
+     - 51
+     - M6
+     - 170.3 to 211.0 um
+     - 400 ps
+     - 0 ps
+
+.. list-table:: North edge, register port (``reg_clk``)
+   :header-rows: 1
+   :widths: 34 10 10 16 15 15
+
+   * - Ports
+     - Pins
+     - Layer
+     - Span in x
+     - Delay max
+     - Delay min
+   * - ``reg_psel``, ``reg_penable``, ``reg_pwrite``, ``reg_paddr[11:0]``,
+       ``reg_pwdata[31:0]`` in
+     - 47
+     - M5
+     - 173.6 to 226.6 um
+     - 2,000 ps
+     - 0 ps
+   * - ``reg_prdata[31:0]``, ``reg_pready``, ``reg_pslverr`` out
+     - 34
+     - M5
+     - same
+     - 2,000 ps
+     - 0 ps
+   * - ``reg_clk`` in
+     - 1
+     - M5
+     - x = 217.9 um
+     - clock
+     - clock
+   * - ``reg_rst_n`` in
+     - 1
+     - M5
+     - x = 222.1 um
+     - asynchronous
+     - asynchronous
+
+.. list-table:: South edge, clock, reset and scan
+   :header-rows: 1
+   :widths: 34 10 10 16 15 15
+
+   * - Ports
+     - Pins
+     - Layer
+     - Span in x
+     - Delay max
+     - Delay min
+   * - ``scan_en``, ``scan_in[8:0]`` in (``core_clk``)
+     - 10
+     - M5
+     - 164.2 to 262.6 um
+     - 450 ps
+     - 0 ps
+   * - ``scan_out[8:0]`` out (``core_clk``)
+     - 9
+     - M5
+     - same
+     - 400 ps
+     - 0 ps
+   * - ``scan_in[9]`` in (``reg_clk``)
+     - 1
+     - M5
+     - same
+     - 450 ps
+     - 0 ps
+   * - ``scan_out[9]`` out (``reg_clk``)
+     - 1
+     - M5
+     - same
+     - 400 ps
+     - 0 ps
+   * - ``core_clk`` in
+     - 1
+     - M5
+     - x = 213.4 um
+     - clock
+     - clock
+   * - ``core_rst_n`` in
+     - 1
+     - M5
+     - x = 222.6 um
+     - asynchronous
+     - asynchronous
+
+Each input budget is the delay outside the block before the pin, and each
+output budget the time that the DPU needs after the pin. The figures are those
+of the functional mode. In the shift mode all ports have 4,000 ps max and
+0 ps min, in and out.
+
+A ``core_clk`` budget counts from the clock pin of the block register whose
+clock arrival is nearest the mean arrival at the registers, and not from the
+edge at the ``core_clk`` pin. The integration SDC names that register, and it
+differs between the revisions. It is ``u_nexthop.op_code[17]`` in the base and
+``tag_stage[3][15]`` in the short revision, so use the SDC of the revision that
+you place.
+
+``reg_clk`` has no register at the top, since all its registers lie inside the
+update partition. The budgets of the register port and of chain 9 therefore
+count from the edge of ``reg_clk`` at its pin.
+
+Both reset pins are asynchronous, so the DPU side needs no timing against
+either clock. Inside the block, the wire from each reset pin to its
+synchroniser is bounded to 1.0 ns of data delay and has no hold check.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other, and the only crossings lie
+inside the update partition. In the shift mode both clock pins carry the
+100 MHz shift clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - south
+     - 1.0 GHz
+     - 100 MHz
+     - 30 ps (300 ps in ``shift``)
+     - 10 ps
+   * - ``reg_clk``
+     - north
+     - 200 MHz
+     - 100 MHz
+     - 150 ps (300 ps in ``shift``)
+     - 10 ps
+
+The insertion delay below is measured in flat timing at SS, from the clock pin
+to every register and macro clock pin of all three levels. The budget is
+595 ps of insertion delay and 100 ps of skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Revision
+     - Insertion delay
+     - Skew
+     - Run
+   * - ``core_clk``
+     - base
+     - 314.3 to 343.4 ps
+     - 29.1 ps
+     - r09
+   * - ``core_clk``
+     - short
+     - 313.8 to 353.6 ps
+     - 39.9 ps
+     - r09
+   * - ``reg_clk``
+     - base
+     - 111.6 to 115.0 ps
+     - 3.3 ps
+     - r09
+   * - ``reg_clk``
+     - short
+     - 99.7 to 103.0 ps
+     - 3.3 ps
+     - r09
+
+Because the ``core_clk`` budgets count from a register inside the block, your
+tree must deliver ``core_clk`` to the pin early by the block's insertion delay,
+so that the DPU registers on the lookup and result paths are clocked together
+with the block's registers. The timing models carry that delay as clock tree
+path arcs on both clock pins, which chip clock tree synthesis can take as the
+pin's latency. The ``reg_clk`` budgets count from the pin itself, so balance
+the DPU's APB registers with the ``reg_clk`` pin.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
+synchronised in the domain that it resets and held inside the block for at least
+16 cycles of that domain after the pin rises. Every register takes a
+synchronous reset, so the clock of a domain must run while its reset is low
+and after it rises. At power-up, hold both resets low while both clocks run.
+The two resets need no order between them, and either one can be asserted
+alone at any time. A pulse of 2 ns or more on ``core_rst_n`` always resets the
+core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect alone
+   * - ``core_rst_n``
+     - ``lk_ready`` falls within five ``core_clk`` edges. Lookups in flight
+       are dropped. Every table is cleared and reinitialised, which takes
+       2,048 cycles and a few more after the internal reset ends, with
+       ``lk_ready`` low throughout. Class lengths and counters return to their
+       reset values, the running command is abandoned and both FIFOs are
+       flushed. Pushes over APB complete with ``reg_pslverr`` until the flush
+       has completed and the initialisation has ended.
+   * - ``reg_rst_n``
+     - ``reg_pready`` is low while the register domain is in reset. When the
+       reset ends, the staging registers are zero and both FIFOs are empty. A
+       command that the core had started completes and changes the tables, but
+       its response is dropped. Pushes complete with ``reg_pslverr`` until the
+       core has acknowledged the flush. Lookups are not affected at all.
+
+The full rules stand in Raiatea-LPM interface, section Resets.
+
+Why the top's crossing check does not verify ``reg_rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_rst_n`` enters a three-flop synchroniser in the top, and the top's
+crossing check verifies it as a reset crossing. ``reg_rst_n`` has no
+synchroniser in the top. It runs from the pin to the ``reg_rst_n`` pin of the
+update partition, where a two-flop synchroniser in ``reg_clk`` releases it.
+The top's crossing check sees the partition only through its timing view and
+finds no flip-flop at the end of the wire, so it lists this crossing with the
+scheme ``other`` and does not verify it. The update partition's own sign-off
+run checks that synchroniser as a reset crossing. The ``other`` entry in the
+top's crossing report is therefore expected, and you need not add a
+synchroniser on either reset.
+
+Register port
+-------------
+
+The register port is an APB slave on ``reg_clk`` at up to 200 MHz, with a
+12-bit byte address and 32-bit data. It inserts no wait states, so
+``reg_pready`` is high in every access phase except while the register domain
+is in reset. An access to an unlisted address and a push that the block
+refuses complete with ``reg_pslverr`` high. Software writes a 128-bit command
+into four staging registers, pushes it, and reads one 64-bit response per
+command.
+
+The registers stand in Raiatea-LPM interface, section Register port, the
+commands in section Commands and the responses in section Responses.
+
+Scan
+----
+
+The block has ten scan chains. Chains 0 to 8 shift on ``core_clk`` and chain 9
+on ``reg_clk``. With ``scan_en`` high, ``scan_in[k]`` shifts into chain ``k``
+and ``scan_out[k]`` shows its last bit. Shift runs at 100 MHz on both clock
+pins, and no SRAM is read or written while ``scan_en`` is high. Each chain
+enters its partition straight from its ``scan_in`` pin, passes the
+partition's chain and then the top's flops, and ends at its ``scan_out``
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 54 20
+
+   * - Chain
+     - Clock
+     - Path from ``scan_in`` to ``scan_out``
+     - Flops
+   * - 0, 1
+     - ``core_clk``
+     - ``u_class0`` chain 0 or 1, then top flops
+     - 1,688, 1,687
+   * - 2, 3
+     - ``core_clk``
+     - ``u_class1`` chain 0 or 1, then top flops
+     - 1,688, 1,687
+   * - 4, 5
+     - ``core_clk``
+     - ``u_class2`` chain 0 or 1, then top flops
+     - 1,688, 1,688
+   * - 6, 7
+     - ``core_clk``
+     - ``u_class3`` chain 0 or 1, then top flops
+     - 1,687, 1,688
+   * - 8
+     - ``core_clk``
+     - ``u_update`` chain 0, then top flops
+     - 3,562
+   * - 9
+     - ``reg_clk``
+     - ``u_update`` chain 1 only
+     - 242
+
+The short revision keeps the base's chain order flop for flop, so one pattern
+set serves both revisions. The scan flops are ASAP7 ``SDFH`` cells, which have
+an inverting output and no reset, and your pattern tool takes the inversions
+from the netlist. The shift simulation passed all ten chains in
+r09 (base) and r09 (short).
+
+``scan_en`` is held by case analysis in both modes (low in ``func``, high in
+``shift``), so no path from it is timed. Change it only while the clocks are
+stopped or with enough time to settle before the next edge.
+
+Power feed
+----------
+
+The top's supply pins are its M7 straps, which run north and south over the
+core from y = 2.151 um to 376.119 um. The DPU's M8 straps run east and west
+and land on them. The grid is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 24 26 24
+
+   * - Rail
+     - M7 straps
+     - Strap centres in x
+     - DPU M8 straps, centres in y
+     - Feed points
+   * - VDD
+     - 61
+     - 6.832 + 10.8k um
+     - 10 + 40k um, up to 370 um
+     - 610
+   * - VSS
+     - 61
+     - 6.16 + 10.8k um
+     - 30 + 40k um, up to 350 um
+     - 549
+
+The straps are 0.544 um wide. The feed points are the 1,159 crossings of the
+two grids. The IR analysis draws the current from these crossings only, and
+never from whole straps. If your M8 straps lie at another pitch or offset,
+the measured drop does not hold and must be taken again.
+
+.. list-table:: Supply in the workload, TT, partitions and SRAMs included
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Revision
+     - Power
+     - Current
+     - Run
+   * - Base
+     - 156.8 mW
+     - 224 mA at 0.7 V
+     - r09
+   * - Short
+     - 156.8 mW
+     - 224 mA at 0.7 V
+     - r09
+
+The static IR drop allowed is 3% per rail. Because the drops of the levels
+add, it is shared out as 2.0% for the top, from the feed points to the
+partition pins and its own cells, and 1.0% for each partition, from its M6
+pins to its cells and SRAMs. The analysis runs at TT with a 0.7 V supply, and
+the percentages are of that supply. The analysis counts
+each SRAM at its Liberty power plus the specification's figure (2 mW for a
+256x128, 3 mW for a 256x256 or a 2048x39, 0.5 mW for a two-clock macro). The
+drop in the DPU's grid down to the M8 straps is not in these figures.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Base VDD
+     - Base VSS
+     - Short VDD
+     - Short VSS
+   * - Top (2.0%)
+     - 1.667%
+     - 1.686%
+     - 1.666%
+     - 1.686%
+   * - Worst partition, ``lpm_update`` (1.0%, r09)
+     - 0.459%
+     - 0.484%
+     - 0.459%
+     - 0.484%
+   * - Sum (3%)
+     - 2.126%
+     - 2.170%
+     - 2.126%
+     - 2.170%
+
+The top's figures come from its sign-off runs (r09 and
+r09), and the sums from r09 and
+r09. The partitions are the same in both revisions, so their
+drop is too.
+
+The top's own cells stand on about 1% of its rows. The rest of the rows hold
+decap cells, placed widest first from ``DECAPx10_ASAP7_75t_R`` down to
+``DECAPx1_ASAP7_75t_R``, and plain fillers close the gaps narrower than the
+smallest decap. The base holds 345,402 decap cells and the short
+revision 345,751.
+
+Keep-outs
+---------
+
+* The abstract obstructs M1 to M7 over the whole die, the north strip of the
+  base included. Do not route or place anything of the DPU on these layers
+  inside the outline.
+* Nothing of the block lies above M7. M8 and the layers above are free over
+  the whole block, for your supply straps and your signal routing.
+* The pins are reached from outside the outline, at the edge, on the
+  layer of each pin.
+* The base outline includes the 38.7 um strip north of its core. If the DPU
+  needs that strip, place the short revision, whose outline ends 5.556 um above
+  the core.
+
+Timing views and what they leave out
+------------------------------------
+
+The timing models cover the functional mode at SS, TT and FF. Each was written
+from the final layout and its extraction, with the partitions represented by
+their timing views. The constraints that it was written from are the functional
+constraints without the port driver, because a driving cell on the clock pin
+would be counted into every arc. Your chip timing applies the DPU's drivers and
+slews at the pins. The library is named after the revision and the corner
+(``lpm_top_ss``, ``lpm_top_short_ss``), so a timer's log tells which one it
+linked.
+
+The models were compared with flat timing of the same revision at SS and FF,
+arc by arc, with ideal and with driven ports (``make handoff-models-check``,
+r09). The limit
+is 4.0 ps for an arc inside the top, 6.0 ps for one that passes a partition's
+view and 12.0 ps for one that meets a typical-only SRAM. The TT models were
+not compared. Each revision has 980 arcs per corner, and all groups passed.
+
+.. list-table:: Worst difference, model less flat timing (ps)
+   :header-rows: 1
+   :widths: 16 10 16 14 14 15 15
+
+   * - Ports
+     - Arcs
+     - Limit of the worst arc
+     - Base SS
+     - Base FF
+     - Short SS
+     - Short FF
+   * - ``core_rst_n``
+     - 2
+     - 4.0
+     - +1.95
+     - +0.48
+     - +1.94
+     - +0.44
+   * - ``lk_*``
+     - 376
+     - 4.0
+     - +3.34
+     - -2.00
+     - +2.49
+     - -2.54
+   * - ``reg_*``
+     - 318
+     - 12.0
+     - +7.26
+     - +2.38
+     - +6.52
+     - +1.70
+   * - ``rs_*``
+     - 204
+     - 4.0
+     - +1.13
+     - +0.55
+     - +1.19
+     - +0.52
+   * - ``scan_*``
+     - 80
+     - 6.0
+     - +2.50
+     - +1.28
+     - +1.50
+     - -1.15
+
+The setup and hold arcs of ``reg_psel`` and ``reg_penable`` reach the FIFO
+macros of the update partition, which have typical-corner views only. Those
+arcs are estimates at all corners. The model check found no other port arc
+that meets an SRAM. The clock pin arcs (minimum period, minimum pulse width and
+clock tree path) were not compared.
+
+Three limits of the models matter when you time the chip with them.
+
+* The clock-to-output arcs carry no on-chip variation derate, while the setup
+  and hold arcs include the block's 5%. Apply your derate to the
+  clock-to-output arcs as to any cell arc.
+* Your timer drives a model's input pin as one lumped load, where flat timing
+  sees the resistance of the wire behind the pin. With a ``BUFx4_ASAP7_75t_R``
+  driver on the model, hold on the long ``lk_key`` inputs read up to 6.3 ps
+  (base) and 7.6 ps (short) more optimistic than flat timing, and setup up to
+  8.7 ps more pessimistic. This was seen in a separate timing run and is not
+  part of the model check. Keep 8 ps of hold margin on the ``lk_`` inputs.
+* The models give ``core_rst_n`` and ``reg_rst_n`` a plain setup arc against
+  their clock and no hold arc, since a model cannot carry the 1.0 ns bound
+  that the block's constraints set on the reset wires. Keep that bound in your
+  chip constraints.
+
+The models leave out the following, which flat timing of the netlists, SPEF
+and SDC covers:
+
+* the paths between registers inside the block, at each level
+* the shift mode, which has no model (time it flat with
+  ``lpm_top.shift.sdc``)
+* ``scan_en``, which has no arc because it is held in both modes
+
+Coupling between a partition's wires and the top's wires over it is seen by
+neither, because each level was extracted alone.
+
+Measured results
+----------------
+
+The idle ratio is the standard-cell power with the clocks running and no
+lookup or command, over the standard-cell power with lookups at 875 M/s, both
+at TT in the workload. The limit is 15%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Revision
+     - Idle ratio
+     - Run
+   * - Base
+     - 8.77% (3.542 mW idle, 40.390 mW under load)
+     - r09
+   * - Short
+     - 8.80% (3.555 mW idle, 40.410 mW under load)
+     - r09
+
+The partitions are signed off once and serve both revisions. Each revision's
+top run checks that both partitions' runs passed on the same GDS and RTL.
+
+.. list-table:: Sign-off
+   :header-rows: 1
+   :widths: 22 18 24 18 18
+
+   * - Level
+     - Revision
+     - Verdict
+     - Run
+     - Commit
+   * - ``lpm_class``
+     - both
+     - SIGNOFF PASS, 29 checks passed
+     - r09
+     - ``c80fec0``
+   * - ``lpm_update``
+     - both
+     - SIGNOFF PASS, 29 checks passed
+     - r09
+     - ``c80fec0``
+   * - ``lpm_top``
+     - base
+     - SIGNOFF PASS, 31 checks passed
+     - r09
+     - ``c80fec0``
+   * - ``lpm_top``
+     - short
+     - SIGNOFF PASS, 31 checks passed, in the run that recorded its figures
+     - r09
+     - ``c80fec0``
+
+Only SIGNOFF PASS counts as signed off.

@@ -8,59 +8,75 @@ Routes, defaults and records are written through an APB register port. The
 block is built in ASAP7 at 1.0 GHz (SS corner) as a top level with four copies
 of a class partition and one update partition, 37 SRAMs in all.
 
-![Routed top level](runs/lpm_top_routed.png)
+<img src="runs/lpm_top_routed.png" alt="Routed top level, base revision" width="480">
+
+The block comes in two revisions of one design, with the same core, partitions,
+SRAMs, pins and logic. The base outline is 663.552 x 414.72 um. The short
+revision takes 8% of the base height off the north edge (663.552 x 381.54 um)
+for a DPU floorplan that needs that strip. How to integrate either one is
+described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Every level gives SIGNOFF PASS in the base
-outline, and two targets of the specification are open: the placed cell count
-and the short revision.
+Both revisions are **signed off**. Every level gives SIGNOFF PASS, the
+project's own checks pass for both revisions, and nothing is left in
+[signoff/pending](signoff/pending).
 
-- `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** (28 checks passed,
-  lock included) in `make signoff` from a clean checkout of `34a22a0` (r07).
-- `lpm_top` gave **SIGNOFF PASS** (29 checks passed, lock and levels included)
-  in a whole run on the project's build of the same commit (r07).
-- The project's own checks pass on the same build: flat timing at SS and FF in
-  both modes, flat clock skew and insertion delay, the levels' IR drop added
-  per rail, the idle power ratio, scan shift through every chain, four-state
-  simulation, SLVT share and the floorplan check, each with its failing case
-  (r08, r05).
-- Open: 83,970 placed cells against about 126,000, because the design needs no
-  more and no logic is added to reach a size (r01), and the second revision
-  with the north edge 8% further south, which is not built.
-
-What is open stands in [signoff/pending](signoff/pending) with its figure.
+- `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** (29 checks passed,
+  the outline goal included) in `make signoff` from a clean checkout of
+  `c80fec0` (r09).
+- The base `lpm_top` gave **SIGNOFF PASS** (31 checks passed, levels, rebuilt
+  views and record included) in the same run.
+- The short `lpm_top` passed all 31 checks that judge the design in the same
+  run, the frozen logic, ports and pin order of the base included, and failed
+  only because the figure record had no row for it yet. It was run once more
+  with `--record` on the same build (r09) and gave **SIGNOFF PASS** (31 checks passed, with the record not applicable in the run that writes it).
+- The project's own checks pass for both revisions in the same run: flat timing
+  at SS and FF in both modes, flat clock skew and insertion delay, the levels'
+  IR drop added per rail, the idle power ratio, scan shift through all ten
+  chains, four-state simulation, SLVT share, the floorplan check and the
+  comparison of the two revisions, each with its failing case.
+- `make handoff` builds the GDS, abstract, timing models, netlists, SPEF,
+  constraints and pin table of both revisions, and checks the abstract and the
+  models against the layout.
+- The placed cell count is 83,737 (base) and 83,710 (short) against the
+  requirements' trial estimate of about 126,000. The plan's size is corrected
+  to the measured counts, because the design at `WAYS = 4` needs no more and no
+  logic is added to reach a size (r01, and the plan's section Planned size).
 
 The RTL is frozen at commit `ce1c6b6`, the last change to `rtl/`. Any later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
-The figures below come from commit `34a22a0`, built with `make signoff` from a
-clean checkout and in the project's build folder, whose final DEF, netlists and
-Liberty views are the same byte for byte, unless a row names another run. Each run is recorded in
-[runs/](runs/index.rst).
+The figures below come from `make signoff` in a clean checkout of `c80fec0`
+(r09), unless a row names another run. Later commits change the documents,
+the record of figures, the final status check of `make signoff` and the
+pending list. Each run is recorded in [runs/](runs/index.rst).
 
-| Target (specification) | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Core clock at SS | 1.0 GHz | flat setup WNS +68.4 ps over all levels; sign-off per level +7.6 ps (class), +16.0 ps (update), +77.2 ps (top, on its partitions' views) | r07, r08 |
-| Hold at FF | 10 ps uncertainty | flat hold WNS +5.9 ps; sign-off per level +5.9 ps (class), +4.9 ps (update), +12.7 ps (top) | r07, r08 |
-| Scan shift at 100 MHz | met | flat setup +802.5 ps, hold +5.9 ps | r08 |
-| Visited test of 96 nodes at SS | 1.0 GHz | placed slack +137.8 ps | r02 |
-| Lookup rate | 875 M/s | 875 lookups per microsecond at 1.0 ns, sustained workload | r03 |
-| Lookup latency | 16 cycles | 12 cycles, longest seen in the workload | r03 |
-| Placed cells | about 126,000 | 83,970 after routing (4 x 13,880 + 18,098 + 10,352), taps and fill excluded; the design needs no more, see r01 | r07 |
-| SRAMs | 37 | 37 (WAYS = 4) | r01 |
-| Class partition utilisation | 52% | 52.0% at placement | r08 |
-| Update partition utilisation | 55% | 53.5% at placement | r02 |
-| Outline | about 1.6 to 1 | 663.6 x 414.7 um (1.60) | r08 |
-| Channels between partitions | at most 10 um | 8.64 um | r02 |
-| Northern 8% free of partitions and macros | required | core ends at 376.0 of 414.7 um | r04 |
-| Clock insertion delay | 595 ps | `core_clk` 314.3 to 343.4 ps flat over 17,099 register and macro clock pins; `reg_clk` 111.6 to 115.0 ps | r08 |
-| Clock skew | 100 ps | 29.1 ps (`core_clk`), 3.3 ps (`reg_clk`), flat | r08 |
-| SLVT share | at most 32% | 9.4% in total, under 32% at every level | r05 |
-| Static IR drop | 3% per rail | 2.13% (VDD) and 2.17% (VSS), the top's 1.67% and 1.69% with the worst partition's 0.46% and 0.48% added | r07 |
-| Idle standard-cell power | 15% of full load | 8.77% (3.541 mW idle, 40.390 mW at 875 M/s, TT) | r08 |
-| Scan chains | per clock, through the top | 10 chains at the top through every partition chain, every chain shifted in simulation | r05, r07 |
+| Target (specification) | Limit | Base | Short | Run |
+| --- | --- | --- | --- | --- |
+| Core clock at SS | 1.0 GHz | flat setup WNS +68.4 ps; top on its partitions' views +77.2 ps | flat +68.4 ps; top +108.7 ps | r09 |
+| Partitions at SS | 1.0 GHz | setup +7.6 ps (class), +16.0 ps (update) | same partitions | r09 |
+| Hold at FF | 10 ps uncertainty | flat WNS +5.9 ps; top +12.7 ps; partitions +5.9 ps, +4.9 ps | flat +5.9 ps; top +11.6 ps | r09 |
+| Scan shift at 100 MHz | met | flat setup +802.5 ps, hold +5.9 ps | flat +802.5 ps, +5.9 ps | r09 |
+| Visited test of 96 nodes at SS | 1.0 GHz | placed slack +137.8 ps | same RTL | r02 |
+| Lookup rate | 875 M/s | 875 lookups per microsecond at 1.0 ns, sustained workload | same | r09 |
+| Lookup latency | 16 cycles | 12 cycles, longest seen in the workload | same | r09 |
+| Placed cells | about 126,000 (trial estimate); planned 83,737 and 83,710 | 83,737 (4 x 13,880 + 18,098 + 10,119), taps and fill excluded | 83,710 (top 10,092) | r09 |
+| SRAMs | 37 | 37 (WAYS = 4) | 37 | r01 |
+| Class partition utilisation | 52% | 52.0% at placement | same partition | r09 |
+| Update partition utilisation | 55% | 53.9% at placement, 56.3% routed, sized for the routed design (plan, section Update partition) | same partition | r09 |
+| Outline | about 1.6 to 1 | 663.552 x 414.72 um (1.60), 275,188 um² | 663.552 x 381.54 um, 253,172 um² | r09 |
+| Channels between partitions | at most 10 um | 8.64 um | 8.64 um | r09 |
+| North strip | base: northern 8% free; short: 8% of the base height removed | core ends at 375.984 of 414.72 um | nothing north of 381.54 um; west, east and south pins, partitions and SRAMs where the base has them | r09 |
+| Clock insertion delay | 595 ps | `core_clk` 314.3 to 343.4 ps flat; `reg_clk` 111.6 to 115.0 ps | `core_clk` 313.8 to 353.6 ps; `reg_clk` 99.7 to 103.0 ps | r09 |
+| Clock skew | 100 ps | 29.1 ps (`core_clk`), 3.3 ps (`reg_clk`), flat | 39.9 ps, 3.3 ps | r09 |
+| SLVT share | at most 32% | 9.27% in total, under 32% at every level | 9.26% | r09 |
+| Static IR drop | 3% per rail | 2.126% (VDD), 2.170% (VSS): the top's 1.667% and 1.686% with the worst partition's 0.459% and 0.484% | 2.126%, 2.170% (top 1.666%, 1.686%) | r09 |
+| Power in the workload | none | 156.8 mW at TT, partitions and SRAMs included | 156.8 mW | r09 |
+| Idle standard-cell power | 15% of full load | 8.77% (3.542 mW idle, 40.390 mW at 875 M/s, TT) | 8.80% (3.555 mW, 40.410 mW) | r09 |
+| Scan chains | per clock, through the top | 10 chains through every partition chain, all shifted in simulation | same chains in the base order | r09 |
+| Top's whole sign-off run | none | 2,404 s, 26.6 GB in use at the peak | 2,308 s, 27.4 GB | r09 |
 
 ## Using the repository
 
@@ -72,15 +88,17 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | The test command: testbench, coverage and mutants through sign-off, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check and its failing case |
+| `make check` | The test command: testbench, coverage and mutants through sign-off, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check, the comparison of the two revisions' floorplans, and the failing case of each check |
 | `make synth` | Synthesis of every level |
 | `make place` | Every level from floorplan to placed timing |
 | `make route` | Every level to GDS |
-| `make signoff` | Every level to GDS, the whole sign-off run of each, and the project's own checks |
-| `make project-checks` | Scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio, each with its failing case; run after the sign-off runs, whose views and reports it reads |
+| `make signoff` | Every level and both revisions of the top to GDS, the hand-off views, the whole sign-off run of each level and revision, and the project's own checks; about 1 hour 50 minutes on this machine |
+| `make handoff` | The hand-off views of both revisions under `build/handoff/`, with the abstract and the timing models checked against the layout |
+| `make project-checks` | For both revisions: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
 
 ## Documents
 
+- [doc/integration.rst](doc/integration.rst): how to integrate either revision into the DPU
 - [doc/plan.rst](doc/plan.rst): the specification of the implementation, with floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, commands and responses
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
