@@ -142,6 +142,15 @@ record beside it has the report lines, the diagnosis and the fix.
      - not reported
      - drc pass, 0 router violations
      - 10,092 top cells
+   * - `r10 <r10_release.rst>`_ release run, ``make signoff`` with the release bars
+     - ``808e9ea``
+     - every level and both revisions SIGNOFF PASS, project checks pass
+     - +7.6 / +16.0 / +77.2 / +108.7
+     - 0
+     - +5.9 / +4.9 / +12.7 / +11.6
+     - not reported
+     - drc pass, 0 router violations
+     - 83,737 / 83,710 cells
 
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.

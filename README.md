@@ -22,6 +22,10 @@ Both revisions are **signed off**. Every level gives SIGNOFF PASS, the
 project's own checks pass for both revisions, and nothing is left in
 [signoff/pending](signoff/pending).
 
+Release 1.0 is commit `808e9ea`, tagged `v1.0`. `make signoff` with the
+release bars passed on a clean checkout of it (r10), with the same figures as
+below; see the [release note](doc/release.rst).
+
 - `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** (29 checks passed,
   the outline goal included) in `make signoff` from a clean checkout of
   `c80fec0` (r09).
@@ -92,13 +96,14 @@ folder.
 | `make synth` | Synthesis of every level |
 | `make place` | Every level from floorplan to placed timing |
 | `make route` | Every level to GDS |
-| `make signoff` | Every level and both revisions of the top to GDS, the hand-off views, the whole sign-off run of each level and revision, and the project's own checks; about 1 hour 50 minutes on this machine |
+| `make signoff` | Every level and both revisions of the top to GDS, the hand-off views, the whole sign-off run of each level and revision, and the project's own checks; about 1 hour 50 minutes on this machine. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | The hand-off views of both revisions under `build/handoff/`, with the abstract and the timing models checked against the layout |
 | `make project-checks` | For both revisions: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
 
 ## Documents
 
 - [doc/integration.rst](doc/integration.rst): how to integrate either revision into the DPU
+- [doc/release.rst](doc/release.rst): the release note of 1.0
 - [doc/plan.rst](doc/plan.rst): the specification of the implementation, with floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, commands and responses
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
