@@ -19,7 +19,7 @@ include scripts/revisions.mk
 
 .PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff handoff
 
-all: route
+all: route handoff
 
 synth: $(addprefix synth-,$(LEVELS))
 

@@ -95,7 +95,8 @@ folder.
 | `make check` | The test command: testbench, coverage and mutants through sign-off, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check, the comparison of the two revisions' floorplans, and the failing case of each check |
 | `make synth` | Synthesis of every level |
 | `make place` | Every level from floorplan to placed timing |
-| `make route` | Every level to GDS |
+| `make` | Every level and both revisions of the top to GDS, and the hand-off views of both revisions |
+| `make route` | Every level and both revisions of the top to GDS |
 | `make signoff` | Every level and both revisions of the top to GDS, the hand-off views, the whole sign-off run of each level and revision, and the project's own checks; about 1 hour 50 minutes on this machine. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | The hand-off views of both revisions under `build/handoff/`, with the abstract and the timing models checked against the layout |
 | `make project-checks` | For both revisions: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
