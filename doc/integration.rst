@@ -596,10 +596,58 @@ linked.
 
 The models were compared with flat timing of the same revision at SS and FF,
 arc by arc, with ideal and with driven ports (``make handoff-models-check``,
-r09). The limit
-is 4.0 ps for an arc inside the top, 6.0 ps for one that passes a partition's
-view and 12.0 ps for one that meets a typical-only SRAM. The TT models were
-not compared. Each revision has 980 arcs per corner, and all groups passed.
+r09). Flat timing reads the final netlists and extractions of the top and of
+every partition copy under the same constraints, and states each arc against
+the clock edge at the clock port. A setup arc is then the data delay from the
+port, less the capturing register's clock latency, plus its setup time, and a
+clock-to-output arc is the arrival at the port after the clock edge. With
+driven ports, the drivers' own delays are taken out on both sides, and
+outputs carry 10 fF.
+
+The tolerance adds up the terms by which a model differs from flat timing by
+construction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 20 16
+
+   * - Term
+     - Cause
+     - Measured
+     - Allowed
+   * - Report resolution
+     - Flat path reports carry 0.1 ps below 1 ns.
+     - within 0.11 ps
+     - 0.2 ps
+   * - Port slews, loads and interpolation
+     - The tables hold fixed slew and load points, read by linear
+       interpolation, and the slew axis stands for a ramp at the pin where flat
+       timing sees the driver's waveform through the port wire.
+     - 3.34 ps at SS, 2.54 ps at FF
+     - 3.8 ps
+   * - Partition views
+     - A path across a partition edge uses the partition's own view, read
+       again at the top's pin slews.
+     - 1.8 ps at SS, 1.0 ps at FF
+     - 2.0 ps
+   * - Typical-only FIFO macro
+     - The update partition's view gives setup into its command FIFO about
+       5 ps above the partition's own timing (517.0 against 511.8 ps for
+       ``reg_psel`` at SS). The cause inside the view writer was not found.
+     - 6.5 ps at SS, 1.7 ps at FF
+     - 6.0 ps
+   * - On-chip variation
+     - Clock-to-output arcs are written without the 5% derate, which the
+       check applies as a chip timer does.
+     - exact
+     - none
+
+The limit is therefore 4.0 ps for an arc at the top's own registers
+(resolution and ports), 6.0 ps for one that passes a partition's view (with
+the partition term) and 12.0 ps for one that meets a typical-only macro (with
+the FIFO term). The allowance for ports rests on a measured 3.34 ps, so a
+later layout can come close to it. The TT models were not compared. Each
+revision has 980 arcs per corner, and all groups passed.
 
 .. list-table:: Worst difference, model less flat timing (ps)
    :header-rows: 1
