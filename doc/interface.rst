@@ -167,7 +167,9 @@ uncorrected data bits are then returned), or when a class that would have won
 over the chosen result had an uncorrectable error in one of the entries read
 for this key. With a class hit, such a class is one of a larger length, or of
 an equal length and a lower class number. With no class hit, every class
-counts. A correctable single-bit error is corrected silently.
+counts. A correctable single-bit error is corrected silently. From release
+1.1, ``rs_error`` is also high when no class hits and the default entry of the
+lookup's VRF fails its parity check (section Default entry parity).
 
 Every write to a table takes effect between two lookups. A lookup sees every
 write made in an update slot that came before its own acceptance cycle, and no
@@ -521,6 +523,52 @@ order, and for ``INSERT`` also in the buckets that the search read, in the
 order read. The stash refill after a ``DELETE`` reports nothing. An entry that has an uncorrectable error can hide a key that
 software believes is present, so an ``INSERT`` of that key can create a second
 entry. Software clears the damaged slot with ``CLEAR_SLOT``.
+
+Default entry parity
+~~~~~~~~~~~~~~~~~~~~
+
+A default entry is 16 bits wide: ``[15]`` valid, ``[14]`` parity, ``[13:12]``
+reserved and ``[11:0]`` the index. From release 1.1, ``WRITE_DEFAULT`` stores
+in bit 14 the even parity of bits 15 and 11:0, so that the XOR of bits 15, 14
+and 11:0 of a clean entry is 0. Bits 13:12 are written as zero and are not
+checked. An all-zero entry, which the core reset's initialisation writes, is
+clean.
+
+A lookup that hits in no class uses its VRF's default entry. ``rs_hit`` and
+``rs_nexthop`` then follow the stored valid bit and index whatever the parity,
+and ``rs_error`` is high when the parity check fails. A lookup with a class hit
+does not use the default entry, and a parity error there raises nothing. The
+outcome of a lookup that misses every class, with one bit of its VRF's default
+entry inverted in the macro, is therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bit inverted
+     - Result
+   * - 15
+     - ``rs_error`` high. ``rs_hit`` is the inverted valid bit, and with it
+       high ``rs_nexthop`` is the record at the stored index, else zero.
+   * - 14
+     - ``rs_error`` high, ``rs_hit`` and ``rs_nexthop`` as for the clean entry
+   * - 13, 12
+     - Same result as the clean entry, ``rs_error`` low
+   * - 11 to 0
+     - ``rs_error`` high. If the entry is valid, ``rs_nexthop`` is the record
+       at the index with that bit inverted. If it is not, ``rs_hit`` is low
+       and ``rs_nexthop`` is zero.
+
+A record error still raises ``rs_error`` as before, and two inverted bits of
+bits 15, 14 and 11:0 pass the check. The check is made on every lookup that
+misses, so a damaged entry reports an error on each such lookup until
+``WRITE_DEFAULT`` rewrites it or a core reset clears it. No command reads or
+writes bit 14 directly and no command plants an error in a default entry, so
+such errors can only come from the macro itself.
+
+Release 1.0 writes bits 14:12 as zero and checks nothing. In 1.0 an inverted
+bit of a default entry changes the result of every lookup of that VRF that
+misses all classes, and ``rs_error`` stays low.
 
 Resets
 ------

@@ -314,6 +314,45 @@ default-table SRAM captures ``VRF[11:4]`` from stage 0 at E1, and the top
 carries the 16-bit entry of ``VRF[3:0]`` to the merge at E8 beside the class
 pipeline. Default writes also take effect at E1.
 
+Default entry parity
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the parity of Raiatea-LPM interface, section Default entry
+parity, to ``lpm_default_table`` and ``lpm_merge``. No stage is added and the
+latency stays 12 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Work
+   * - Slot
+     - ``merge_entry`` registers the entry from ``tbl_wdata[15:0]`` with bit 14
+       replaced by the XOR of bits 15 and 11:0. The read, merge and write-back
+       of the word are unchanged, so the parity bit reaches the macro with the
+       entry.
+   * - E2
+     - Bit 14 of the selected entry is registered beside the valid bit and the
+       index (``carry_parity``), through the same 16-to-1 select.
+   * - E3
+     - The XOR of the 14 registered bits is registered as ``carry_error``.
+   * - E4 to E7
+     - ``carry_error`` travels with the entry to the merge.
+   * - E8
+     - The merge ORs ``carry_error`` into ``result_error`` when no class hits.
+
+The check is placed one stage after the read, so that the macro's read path
+at E2 gains only one more select of the same depth as the other 13 bits. At SS
+the E2 to E3 path is a register, four levels of two-input XOR and a register,
+about 250 ps of the 970 ps that the clock leaves after uncertainty (estimate).
+The write-side XOR starts at the ``tbl_wdata`` hold registers of the top and
+has the same depth. The merge gains one AND-OR term on the error output, whose
+inputs arrive from the top's own registers and from the class hit, which
+already sets that path. Hold at FF is met by the same means as on the other
+carry registers, with delay cells where a register feeds the next directly.
+The measured slack is in the run record of the release 1.1 ECO.
+
 Every write to a table takes effect at the stage at which lookups read that
 table. A lookup therefore sees exactly the writes of the update slots before
 its acceptance edge, as the interface page requires.
@@ -700,7 +739,8 @@ A stash entry is an 89-bit entry held in flops with no check bits.
 
 A default word holds sixteen 16-bit entries at word address ``VRF[11:4]``.
 Entry ``e = VRF[3:0]`` stands in bits ``16e+15:16e``, with ``[15]`` valid,
-``[14:12]`` zero and ``[11:0]`` the index. The macro has no write mask, which
+``[14:12]`` zero and ``[11:0]`` the index. From release 1.1, bit 14 holds the
+entry's parity (section Default entry parity). The macro has no write mask, which
 is why a default write is a read, merge and write of the whole word.
 
 The command FIFO holds 32 commands of two 64-bit words: word 0 is
@@ -1125,7 +1165,9 @@ result stage.
 
 The height is set by two class partitions and the northern 8% that stays free,
 and the width follows from the 1.6 to 1 outline, so the top's own utilisation
-is only about 7% (estimate). Its spare area holds spare cells and decap.
+is only about 7% (estimate). Its spare area holds decap and fill. The flow
+places no spare cells, so a change after tapeout needs new cells in the base
+layers and cannot be made in the metal layers alone.
 Channels between partitions are 8.64 um, within the 10 um limit.
 
 The key pins stand on the west edge within 40 um of the middle of the channel
