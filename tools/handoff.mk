@@ -86,7 +86,7 @@ endef
 
 handoff_corner_name = $(subst ff,FF,$(subst tt,TT,$(subst ss,SS,$(1))))
 
-$(foreach folder,$(TOP_FOLDERS),$(eval $(call handoff_folder,$(folder),$(patsubst lpm_top_%,%,$(filter-out lpm_top,$(folder))))))
+$(foreach folder,$(TOP_FOLDERS),$(eval $(call handoff_folder,$(folder),$(call folder_revision,$(folder)))))
 
 HANDOFF_FILES := $(foreach folder,$(TOP_FOLDERS),$(addprefix $(HANDOFF_DIR)/$(folder)/,$(HANDOFF_VIEWS)))
 

@@ -107,7 +107,10 @@ REVISIONS_lpm_top := short
 revision_folder = $(if $(2),$(1)_$(2),$(1))
 revision_inputs_floorplan = $(BUILD)/$(1)/floorplan/pin_shapes.tcl
 revision_inputs_scan_stitch = $(BUILD)/$(1)/scan_stitch/scan_order.tcl
-TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision))
+TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision)) $(ECO_FOLDERS)
+
+# Revision of a top folder, empty for the base: an ECO folder takes its released revision's
+folder_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(patsubst %_eco,%,$(1))))
 
 # Side files of the base's stages
 $(BUILD)/lpm_top/floorplan/pin_shapes.tcl: $(BUILD)/lpm_top/floorplan/lpm_top.odb
@@ -241,6 +244,16 @@ define layout_check
 floorplan-check-$(call revision_folder,$(1),$(2)): $(BUILD)/$(call revision_folder,$(1),$(2))/place/$(1).odb
 	@cd $(BUILD)/$(call revision_folder,$(1),$(2))/place && LEVEL=$(1) REVISION=$(2) \
 	  CHECK_DB=$(abspath $(BUILD)/$(call revision_folder,$(1),$(2))/place/$(1).odb) \
+	  $(LAYOUT_EXE) -exit -no_splash $(abspath flow/check_floorplan.tcl) 2>&1 | grep -v '^read \|^generated-by' ; \
+	  exit $$$${PIPESTATUS[0]}
+endef
+
+# Floorplan and scan check of the final database of an ECO folder
+# $(1) folder, $(2) revision or empty for the base
+define layout_check_final
+.PHONY: floorplan-check-$(1)
+floorplan-check-$(1): $(BUILD)/$(1)/final/lpm_top.odb
+	@cd $(BUILD)/$(1)/final && LEVEL=lpm_top REVISION=$(2) CHECK_DB=$(abspath $(BUILD)/$(1)/final/lpm_top.odb) \
 	  $(LAYOUT_EXE) -exit -no_splash $(abspath flow/check_floorplan.tcl) 2>&1 | grep -v '^read \|^generated-by' ; \
 	  exit $$$${PIPESTATUS[0]}
 endef

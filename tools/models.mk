@@ -7,7 +7,7 @@ MODEL_VIEWS_DIR := views
 HANDOFF_DIR ?= $(BUILD)/handoff
 
 # Revision of a top folder, empty for the base
-model_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(1)))
+model_revision = $(call folder_revision,$(1))
 
 # Files that a model of one folder and corner is written from
 # They are hashed in the recipe, not named as prerequisites, so that a model never starts

@@ -21,3 +21,15 @@ endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 
 .PHONY: $(SYNTH_TARGETS)
+
+# Top of the patched copy for the ECO, from the manifest that make eco-source writes
+build/lpm_top_eco/synth/lpm_top.v: tools/synth.tcl constraints/lpm_top.func.sdc build/eco/source.sha256 | build/eco/design.json
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/counts.txt
+	@echo "synth: lpm_top of the patched copy, log in $(@D)/synth.log"
+	@(SYNTH_MANIFEST=build/eco/design.json $(GATESYN) tools/synth.tcl lpm_top $(@D); echo $$? > $(@D)/synth.rc) 2>&1 | tee $(@D)/synth.log
+	@exit $$(cat $(@D)/synth.rc)
+
+.PHONY: synth-lpm_top_eco
+synth-lpm_top_eco: build/lpm_top_eco/synth/lpm_top.v
+	@cat build/lpm_top_eco/synth/counts.txt

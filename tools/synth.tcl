@@ -64,12 +64,16 @@ foreach macro $macros {
 }
 flow_source $platform_dir/setRC.tcl
 
-# Read the RTL list of design.json
-set handle [open design.json]
+# Read the RTL list of design.json, or of the patched copy's manifest for an ECO
+set manifest_file design.json
+if {[info exists env(SYNTH_MANIFEST)]} {
+    set manifest_file $env(SYNTH_MANIFEST)
+}
+set handle [open $manifest_file]
 set manifest [read $handle]
 close $handle
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $manifest -> file_list]} {
-    puts stderr "synth: design.json has no files list"
+    puts stderr "synth: $manifest_file has no files list"
     exit 1
 }
 set rtl_files {}
