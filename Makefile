@@ -6,6 +6,9 @@ SHELL := /bin/bash
 LEVELS := lpm_class lpm_update lpm_top
 BUILD := build
 
+# Release 1.1 tops, made by a functional ECO on each revision's released layout
+ECO_FOLDERS := lpm_top_eco lpm_top_short_eco
+
 # tool recipes
 include tools/synth.mk
 include tools/layout.mk
@@ -16,6 +19,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include scripts/checks.mk
 include scripts/revisions.mk
+include scripts/eco.mk
 
 .PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff handoff
 
@@ -25,7 +29,8 @@ synth: $(addprefix synth-,$(LEVELS))
 
 place: $(addprefix place-,$(LEVELS))
 
-route: $(addprefix route-,$(LEVELS)) $(foreach revision,$(REVISIONS_lpm_top),route-lpm_top_$(revision))
+route: $(addprefix route-,$(LEVELS)) $(foreach revision,$(REVISIONS_lpm_top),route-lpm_top_$(revision)) \
+  $(addprefix route-,$(ECO_FOLDERS))
 
 # run the testbench through sign-off
 bench:
