@@ -151,6 +151,11 @@ proc center_of {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Database name of a netlist name: the database keeps bus brackets of flattened names escaped
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Connect a pin, also to a clock or scan enable net that the tree builders hold
 proc connect_pin {iterm net} {
   set held [$net isDoNotTouch]
@@ -181,7 +186,7 @@ foreach entry $eco_new_registers {
   if {[scan_master_name $synth_master] eq "" || ![string match SDF* [$master getName]]} {
     error "$name: $synth_master has no scan twin like [$master getName]"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
   foreach pin {CLK SE} {
     connect_pin [$inst findITerm $pin] [[$sibling findITerm $pin] getNet]
   }
@@ -237,7 +242,7 @@ foreach entry $eco_connections {
 dict for {name sibling_name} $scan_links {
   set output [[$block findInst $name] findITerm QN]
   if {[$output getNet] eq "NULL"} {
-    $output connect [odb::dbNet_create $block ${name}_scan]
+    $output connect [odb::dbNet_create $block [db_name ${name}_scan]]
   }
   connect_pin [[$block findInst $sibling_name] findITerm SI] [$output getNet]
 }
