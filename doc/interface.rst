@@ -525,7 +525,7 @@ software believes is present, so an ``INSERT`` of that key can create a second
 entry. Software clears the damaged slot with ``CLEAR_SLOT``.
 
 Default entry parity
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 A default entry is 16 bits wide: ``[15]`` valid, ``[14]`` parity, ``[13:12]``
 reserved and ``[11:0]`` the index. From release 1.1, ``WRITE_DEFAULT`` stores
@@ -565,6 +565,10 @@ misses, so a damaged entry reports an error on each such lookup until
 ``WRITE_DEFAULT`` rewrites it or a core reset clears it. No command reads or
 writes bit 14 directly and no command plants an error in a default entry, so
 such errors can only come from the macro itself.
+
+``WRITE_DEFAULT`` reads the word in its first update slot and writes it back
+with the new entry in its second. The write takes effect in the second slot, so
+a lookup accepted between the two slots still sees the old entry.
 
 Release 1.0 writes bits 14:12 as zero and checks nothing. In 1.0 an inverted
 bit of a default entry changes the result of every lookup of that VRF that

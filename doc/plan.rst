@@ -314,6 +314,10 @@ default-table SRAM captures ``VRF[11:4]`` from stage 0 at E1, and the top
 carries the 16-bit entry of ``VRF[3:0]`` to the merge at E8 beside the class
 pipeline. Default writes also take effect at E1.
 
+Every write to a table takes effect at the stage at which lookups read that
+table. A lookup therefore sees exactly the writes of the update slots before
+its acceptance edge, as the interface page requires.
+
 Default entry parity
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -343,19 +347,42 @@ latency stays 12 cycles.
      - The merge ORs ``carry_error`` into ``result_error`` when no class hits.
 
 The check is placed one stage after the read, so that the macro's read path
-at E2 gains only one more select of the same depth as the other 13 bits. At SS
-the E2 to E3 path is a register, four levels of two-input XOR and a register,
-about 250 ps of the 970 ps that the clock leaves after uncertainty (estimate).
-The write-side XOR starts at the ``tbl_wdata`` hold registers of the top and
-has the same depth. The merge gains one AND-OR term on the error output, whose
-inputs arrive from the top's own registers and from the class hit, which
-already sets that path. Hold at FF is met by the same means as on the other
-carry registers, with delay cells where a register feeds the next directly.
-The measured slack is in the run record of the release 1.1 ECO.
+at E2 gains only one more select of the same depth as the other 13 bits.
+Synthesis builds the 14-bit XOR from an inverter, an AO32 and three full-adder
+sum stages. The write-side XOR starts at the ``tbl_wdata`` hold registers of the
+top and has the same depth. The merge gains one AND-OR term on the error output,
+whose inputs arrive from the top's own registers and from the class hit, which
+already sets that path. The carry registers need no hold cells, because each
+feeds the next through an inverter, as the 1.0 carry registers do.
 
-Every write to a table takes effect at the stage at which lookups read that
-table. A lookup therefore sees exactly the writes of the update slots before
-its acceptance edge, as the interface page requires.
+.. list-table:: Slack of the new paths in the routed ECO, base revision
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoint
+     - Setup at SS
+     - Hold at FF
+   * - ``carry_error[3]`` (E2 to E3)
+     - +436.4 ps
+     - +64.1 ps
+   * - ``carry_error[4]`` to ``carry_error[7]``
+     - +797.3 ps or more
+     - +25.0 ps or more
+   * - ``carry_parity``
+     - +384.5 ps
+     - +121.6 ps
+   * - ``merge_entry[14]``
+     - +367.3 ps
+     - +58.5 ps
+   * - ``result_error``
+     - +365.3 ps
+     - +65.0 ps
+
+The figures are the ECO stage's own timing (run r12). Before the ECO, the
+estimate for the E2 to E3 path was about 250 ps of the 970 ps that the clock
+leaves after uncertainty. The routed path takes about 530 ps with setup, since
+the full-adder stages are slower than two-input XORs, and still leaves over
+400 ps.
 
 Update slot and ``lk_ready``
 ----------------------------
@@ -739,8 +766,8 @@ A stash entry is an 89-bit entry held in flops with no check bits.
 
 A default word holds sixteen 16-bit entries at word address ``VRF[11:4]``.
 Entry ``e = VRF[3:0]`` stands in bits ``16e+15:16e``, with ``[15]`` valid,
-``[14:12]`` zero and ``[11:0]`` the index. From release 1.1, bit 14 holds the
-entry's parity (section Default entry parity). The macro has no write mask, which
+``[14]`` parity from release 1.1 (section Default entry parity), ``[13:12]``
+zero and ``[11:0]`` the index. Release 1.0 writes bit 14 as zero. The macro has no write mask, which
 is why a default write is a read, merge and write of the whole word.
 
 The command FIFO holds 32 commands of two 64-bit words: word 0 is
