@@ -82,11 +82,12 @@ scan-sim-damaged:
 	@echo "scan-sim failed both damaged netlists as expected"
 
 # Four-state run of the RTL from an unknown start
-# $(1) output folder, $(2) extra arguments, $(3) name in messages
+# $(1) output folder, $(2) extra arguments, $(3) name in messages, $(4) sources, the released
+# RTL and macro models when empty
 define xprop_command
 set -o pipefail; \
 rm -rf $(1); mkdir -p $(1); start=$$(date +%s); \
-printf '%s\n' $(abspath $(SIM_RTL) $(SIM_MACROS)) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(1)/files.f; \
+printf '%s\n' $(abspath $(or $(4),$(SIM_RTL) $(SIM_MACROS))) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(1)/files.f; \
 cd $(1) && timeout $(SIM_TIMEOUT) $(POPPY) sim -f files.f $(abspath tests/xprop/xprop_tb.sv) --top xprop_tb \
   -nospecify --seed 1 --threads $(SIM_THREADS) $(2) 2>&1 | tee sim.log | grep --line-buffered '^xprop:'; \
 status=$$?; seconds=$$(( $$(date +%s) - start )); \
@@ -97,12 +98,13 @@ fi; \
 echo "xprop-sim: $(if $(3),$(3) )PASS in $$seconds s"
 endef
 
-# Both revisions share the RTL, so their runs read the same files.
+# Both revisions share the RTL, so their runs read the same files. A folder that
+# XPROP_SOURCES_FOLDER names, such as an ECO's, reads those sources instead.
 # $(1) revision's folder of the top
 define xprop_sim_top
 .PHONY: xprop-sim-$(1)
 xprop-sim-$(1):
-	@$$(call xprop_command,$(BUILD)/$(1)/checks/xprop,,$(1))
+	@$$(call xprop_command,$(BUILD)/$(1)/checks/xprop,,$(1),$$(XPROP_SOURCES_$(1)))
 endef
 
 $(foreach folder,$(TOP_FOLDERS),$(eval $(call xprop_sim_top,$(folder))))
