@@ -14,6 +14,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/handoff.mk
 include tools/models.mk
+include tools/probe.mk
 include tools/power.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -53,12 +54,12 @@ early-lpm_top: synth-lpm_top
 	signoff run signoff/lpm_top.toml --early $(BUILD)/lpm_top/synth/lpm_top.v --out $(BUILD)/signoff/early_lpm_top
 
 # test command of the project
-check: mutants place-lpm_class equiv-lpm_class early floorplan-check revision-check-floorplan revision-check-damaged
+check: mutants eco-bench place-lpm_class equiv-lpm_class early floorplan-check revision-check-floorplan revision-check-damaged
 
 # the project's own checks of what sign-off does not measure
 project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
   floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-lpm_top_short \
-  floorplan-check-damaged revision-check revision-check-damaged \
+  $(addprefix floorplan-check-,$(ECO_FOLDERS)) floorplan-check-damaged revision-check revision-check-eco revision-check-damaged \
   flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged \
   handoff-lef-check-damaged handoff-models-check-damaged
 

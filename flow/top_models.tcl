@@ -33,3 +33,10 @@ if {[read_tree_constraints]} {
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ""}]
 set library_name [join [concat $level $revision $lib_corner] _]
 write_timing_model -library_name $library_name -cell_name $level $out_dir/${level}_$lib_corner.lib
+
+# Give the data inputs the early load that their driver sees, for the models of release 1.1
+# The released models of 1.0 stay as they were handed off, so only a folder that sets
+# MODEL_EARLY_LOADS gets this step.
+if {[info exists ::env(MODEL_EARLY_LOADS)] && $::env(MODEL_EARLY_LOADS)} {
+  source [file join [file dirname [info script]] top_models_early_load.tcl]
+}
