@@ -194,3 +194,110 @@ tests it.
   few tens of cycles that the specification allows, so it is not judged.
 * Whether the update partition's clock is gated while idle shows only in
   power, which the idle window of the workload run measures.
+
+Release 1.1: default entry parity
+---------------------------------
+
+Release 1.1 adds the parity bit of the Raiatea-LPM interface specification,
+section Default entry parity, to every default entry. Its bench is the bench
+above with the release's patches applied to a copy of the sources, which
+``make eco-source`` builds and ``make eco-bench`` runs through sign-off. It
+keeps the same twelve runs. The reference model stores bit 14 on every
+``WRITE_DEFAULT``, takes ``rs_hit`` and ``rs_nexthop`` from the stored valid
+bit and index whatever the parity, and raises ``rs_error`` when no class hits
+and the entry fails its check.
+
+Planting errors
+~~~~~~~~~~~~~~~
+
+No command writes bit 14, and no command plants an error in a default entry,
+so the bench plants errors through the simulation model of the 256x256
+default-table macro. The bench writes a word address and a 256-bit mask into
+a package that the macro model reads, and the model inverts those bits at its
+next clock edge, after any write of that edge. The macro runs on the gated
+pipeline clock, so the bench then looks up a VRF of another word to open the
+gate, checks that the model has taken the request, and inverts the same bits
+in the reference model. A request that the model has not taken fails the run.
+Bits are planted only while no lookup and no command is in flight. The bench
+does not reach into the design, because the macro model does the inverting,
+so planting does not depend on the design's hierarchy.
+
+Every lookup of a damaged entry is judged twice: against the reference model,
+as every lookup is, and against the outcome that the specification's table of
+inverted bits gives, which the bench works out from the bit numbers alone.
+
+New cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Case
+     - Run
+     - What is checked
+   * - One inverted bit
+     - ``defaults``
+     - One bit in each entry of four words (VRF 0x5A0 to 0x5DF). Two words
+       hold valid entries, with every bit inverted at two entry positions and
+       every index bit inverted once from 0 and once from 1. One word holds
+       entries written invalid and one is left as the initialisation wrote
+       it. The damaged lookups run back to back with clean lookups of word
+       0x45, so an error that reaches the wrong lookup shows.
+   * - Two inverted bits
+     - ``defaults``
+     - Eight entries of word 0x5E. A pair of bits 15, 14 and 11:0 passes the
+       check and returns the changed valid bit or index without an error,
+       also for an empty entry. A pair with one reserved bit gives an error,
+       and a pair of reserved bits gives the clean result.
+   * - Class hit over a damaged default
+     - ``defaults``
+     - A /32 route of a damaged VRF hits with ``rs_error`` low, while another
+       key of that VRF gets the error. After the route is deleted the key
+       gets the error too.
+   * - Damaged default and damaged record
+     - ``defaults``
+     - A damaged default whose changed index points at a record with a
+       double error gives one error and the uncorrected record.
+   * - Rewrite of a damaged entry
+     - ``defaults``
+     - A ``WRITE_DEFAULT`` to a neighbour in the same word leaves the other
+       damaged entries of the word damaged. A ``WRITE_DEFAULT`` to a damaged
+       entry clears its error, written valid or invalid.
+   * - Default written under lookups
+     - ``defaults``
+     - 400 lookups of one damaged VRF, one in every cycle that ``lk_ready``
+       allows, while its default is rewritten. Every result is the damaged
+       entry's or the new one's, and the results change exactly once,
+       between the two lookups on either side of one update slot. The
+       neighbour entry is still damaged afterwards.
+   * - Core reset
+     - ``core_reset``
+     - Three damaged entries (an index bit, the valid bit of a valid entry
+       and the valid bit of an empty entry) before the first reset, also
+       looked up by the traffic that runs into the reset. After the reset,
+       lookups of those VRFs give no hit and no error.
+   * - Random damage
+     - ``random``
+     - At about one step in 24, with the commands drained, one or two random
+       bits of a default of VRF 0x050 to 0x055, which the random commands
+       keep rewriting, about ten plants per seed.
+   * - Sustained load
+     - ``workload``
+     - Unchanged: 875 M/s and a latency of 12 cycles.
+
+The model's self-test also checks that a written entry passes the parity,
+that one inverted bit of bits 15, 14 and 11:0 fails it, and that bits 13:12
+are written as zero and not checked.
+
+Readings of the parity rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The rule that every write takes effect between two lookups is read, for a
+  default write under a lookup in every cycle, as one change of result
+  between the lookups accepted just before and just after one update slot.
+  The specification places the change at the second of the command's two
+  slots. The bench cannot tell the two slots apart, because the ports do not
+  show in which slot the command started.
+* A damaged entry reports an error until ``WRITE_DEFAULT`` rewrites that
+  entry, so a write to another entry of the same word must leave it damaged.
