@@ -238,3 +238,92 @@ completes at once, and a pop never waits.
 
 The covering run fills the response FIFO and the command FIFO, checks that a
 further push is refused and changes nothing, and then drains both in order.
+
+Release 1.1 review
+------------------
+
+The default entry parity of release 1.1 was given, with the requirements, the
+plan and the RTL change, to a reviewer who had not worked on it. The reviewer
+worked the cases through the patched RTL in a simulation of the whole top, with
+bits of default entries inverted in the macro model, and timed the routed ECO
+top at SS and FF. No fault of the RTL change was found. The findings are P1 to
+P7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 9 35 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The release's verification patched only the RTL. No run damaged a
+       default entry, the model kept 13-bit entries, and every run passed
+       with the parity error held at 0.
+     - high
+     - Patches of the model, the macro model and the testbench, written from
+       the specification, plant errors through the macro model and check
+       the outcome table of the interface.
+     - Runs ``defaults``, ``core_reset`` and ``random`` of the 1.1 bench, and
+       the mutants of the parity logic
+   * - P2
+     - The plan estimated the parity check at about 250 ps. Synthesis builds
+       it from full-adder sum stages, and it takes about 530 ps with setup
+       once routed.
+     - low
+     - The plan gives the measured slack of every new path.
+     - Run r12 and the slack check of both ECO tops
+   * - P3
+     - The plan said that hold on the carry registers is met with delay
+       cells, which neither the 1.0 nor the new carry registers have.
+     - low
+     - The plan says that each carry register feeds the next through an
+       inverter, which meets hold.
+     - Run r12 (hold +25.0 ps or more at FF) and the slack check of both ECO
+       tops
+   * - P4
+     - The plan cited a run record of the ECO that did not exist.
+     - low
+     - Run record r12
+     - Run r12
+   * - P5
+     - The plan's entry format still gave bits 14:12 as zero, and so does the
+       comment of the RTL package.
+     - low
+     - The plan gives bit 14 as the parity from 1.1. The package comment
+       stays as in 1.0, because the package is shared with the partitions,
+       whose signed-off runs keep their RTL.
+     - Not testable
+   * - P6
+     - The parity section stood under Hashing and buckets in the interface,
+       and took in the plan's paragraph on write timing.
+     - low
+     - The interface gives the parity a section of its own, and the plan's
+       paragraph stands under the lookup pipeline again.
+     - Not testable
+   * - P7
+     - The interface did not say which of the two slots of
+       ``WRITE_DEFAULT`` counts as its write.
+     - low
+     - The interface says that the write takes effect in the second slot,
+       as the RTL does.
+     - Run ``defaults`` (one change of result at one slot, under a lookup in
+       every cycle); the ports cannot show which of the two slots it is
+
+The cases that passed were these. A ``WRITE_DEFAULT`` under lookups of the
+same VRF in every cycle changed the result exactly once, at the slot, and left
+the other 15 entries of the word and their parity bits as they were. A core
+reset during the initialisation, in mid-traffic and up to 7 cycles after the
+read slot of a default write left every default word at zero, and the first
+results after it had no error. Each of the 16 bits inverted, in a valid and in
+an empty entry, gave the outcome of the interface's table, and lookups that
+alternated damaged and clean entries got their own results. A class hit beside
+a damaged default raised nothing, and an uncorrectable class entry beside a
+damaged default raised ``rs_error`` as 1.0 does. The new flops have no reset,
+like the 1.0 carry registers, and take their values from each lookup's own
+entry. In the four-state run ``result_error`` is unknown until the first lookup
+reaches the merge, and ``rs_error`` is never unknown, because the result stage
+holds its outputs at zero without a valid lookup. The new flops sit on the
+gated clock of the carry registers and hold with them.

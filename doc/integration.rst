@@ -64,13 +64,65 @@ against the base's 10,119 (Raiatea-LPM plan, section Planned size). The
 logic, ports and pin order are held to the base's by the short revision's
 sign-off.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a parity bit to each default entry and reports a parity
+error of the default entry that a lookup uses on ``rs_error``, as Raiatea-LPM
+interface, section Default entry parity, specifies. It was made by a
+functional ECO on the 1.0 layout of each revision. Its hand-off folders are
+``lpm_top_eco`` (base) and ``lpm_top_short_eco`` (short), beside the 1.0
+folders ``lpm_top`` and ``lpm_top_short``. Take both the views and the
+netlist from the same folder.
+
+Nothing changes at the block's edge. The outline, pins, abstract and pin table
+of each revision equal those of 1.0 byte for byte, and so do the partitions,
+the SRAMs and their places, the clocks, the resets, the commands and the
+registers. Latency stays 12 cycles and the rate 875 M/s. The following does
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from 1.0
+   * - ``rs_error``
+     - Is also high for a lookup that hits in no class when its VRF's
+       default entry fails the parity check. ``rs_hit`` and ``rs_nexthop``
+       still follow the stored entry. Software that counts ``rs_error``
+       sees such lookups as errors and can rewrite the entry with
+       ``WRITE_DEFAULT``.
+   * - Top netlist
+     - 87 cells added and 6 removed (7 in the short revision) near the
+       default table and the result stage, and 6 new flops. No other cell
+       moves.
+   * - Scan chains
+     - Chains 2, 3 and 4 are longer by 1, 4 and 1 flops (1,689, 1,691 and
+       1,689 flops). Generate the test patterns again from the 1.1 netlist.
+   * - Timing models
+     - Written from the 1.1 layout. Every arc stays within 0.2 ps of 1.0,
+       except the functional clock-to-output arc of ``scan_out[1]``, which is
+       up to 68 ps longer at SS because the last flop of chain 1 now also
+       drives the parity logic. The data inputs carry a lower early load,
+       which removes the hold optimism of the lumped load (section Timing
+       views and what they leave out).
+   * - Integration SDC
+     - The ``core_clk`` budgets count from another register, since the six
+       new flops moved the mean arrival: ``u_nexthop.op_code[25]`` in the
+       base and ``tag_stage[3][2]`` in the short revision. Take the name from
+       the 1.1 SDC, which names it.
+   * - GDS, SPEF
+     - Written from the 1.1 layout
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions into
-``build/handoff/lpm_top/`` and ``build/handoff/lpm_top_short/``, and checks
-each abstract against its final DEF. The small text views are committed under
-``views/lpm_top/`` and ``views/lpm_top_short/`` (``make handoff-views`` and
+``make handoff`` writes the views of both revisions of both releases into
+``build/handoff/FOLDER/``, where ``FOLDER`` is ``lpm_top`` or
+``lpm_top_short`` for 1.0 and ``lpm_top_eco`` or ``lpm_top_short_eco`` for
+1.1, and checks each abstract against its final DEF. The small text views are
+committed under ``views/FOLDER/`` (``make handoff-views`` and
 ``make handoff-models-views`` copy them there). Build the views from the commit
 that the release note names.
 
@@ -633,7 +685,10 @@ construction.
    * - Typical-only FIFO macro
      - The update partition's view gives setup into its command FIFO about
        5 ps above the partition's own timing (517.0 against 511.8 ps for
-       ``reg_psel`` at SS). The cause inside the view writer was not found.
+       ``reg_psel`` at SS). The view writer loads every output port with the
+       largest load of its tables (46.08 fF) where the constraints give
+       10 fF, and the ``reg_pready`` net also feeds the push gate on the
+       ``reg_psel`` path (r11). The term is pessimistic for setup only.
      - 6.5 ps at SS, 1.7 ps at FF
      - 6.0 ps
    * - On-chip variation
@@ -708,11 +763,17 @@ Three limits of the models matter when you time the chip with them.
   and hold arcs include the block's 5%. Apply your derate to the
   clock-to-output arcs as to any cell arc.
 * Your timer drives a model's input pin as one lumped load, where flat timing
-  sees the resistance of the wire behind the pin. With a ``BUFx4_ASAP7_75t_R``
-  driver on the model, hold on the long ``lk_key`` inputs read up to 6.3 ps
-  (base) and 7.6 ps (short) more optimistic than flat timing, and setup up to
-  8.7 ps more pessimistic. This was seen in a separate timing run and is not
-  part of the model check. Keep 8 ps of hold margin on the ``lk_`` inputs.
+  sees the resistance of the wire behind the pin. With the 1.0 models and a
+  ``BUFx4_ASAP7_75t_R`` driver, hold on the long ``lk_key`` inputs reads up
+  to 6.4 ps (base) and 7.7 ps (short) more optimistic than flat timing, up to
+  7.0 ps with ``BUFx12f_ASAP7_75t_R``, and on ``scan_in`` up to 5.3 ps (r11).
+  Keep 8 ps of hold margin on the ``lk_`` and ``scan_in`` inputs of 1.0. The
+  1.1 models give each data input, as the low end of its capacitance range,
+  the load that gives a ``BUFx4_ASAP7_75t_R`` its delay into the real wire.
+  Hold on the ``lk_`` inputs then reads -4.0 to +0.3 ps against flat timing
+  (r11, run E), and up to +3.4 ps with stronger drivers, measured on the same
+  change made to the 1.0 models. Keep 4 ps of hold margin on the ``lk_`` and
+  ``scan_in`` inputs of 1.1. Setup stays up to 8.8 ps pessimistic in both.
 * The models give ``core_rst_n`` and ``reg_rst_n`` a plain setup arc against
   their clock and no hold arc, since a model cannot carry the 1.0 ns bound
   that the block's constraints set on the reset wires. Keep that bound in your

@@ -93,7 +93,7 @@ without derates, to the first load pin).
 Cause
 -----
 
-Run A repeats the integration guide's 6.3, 7.6 and 8.7 ps within 0.1 ps::
+Run A repeats, within 0.1 ps, the 6.3, 7.6 and 8.7 ps that the integration guide gave before this record::
 
     model_load_probe: ss hold  lk_*   186 paths, difference +0.49 (lk_tag[10] rise) to +6.41 (lk_key[62] fall), worst as driver +6.09 slew -2.59 wire +3.00 arc -0.10
     model_load_probe: ss hold  lk_*   186 paths, difference +0.42 (lk_key[75] rise) to +7.71 (lk_key[48] fall), worst as driver +8.38 slew -2.28 wire +1.62 arc -0.00
