@@ -301,3 +301,73 @@ Readings of the parity rules
   show in which slot the command started.
 * A damaged entry reports an error until ``WRITE_DEFAULT`` rewrites that
   entry, so a write to another entry of the same word must leave it damaged.
+
+Tests added for surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation check of the patched copy passed its bars but left survivors.
+Where the ports can show a survivor, the bench got a check that fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Survivor
+     - Run
+     - Check
+   * - Bit 14 of the result tag stuck
+     - every run
+     - Each run starts its tags 0 to 255 below 0x4000 or 0xC000, chosen from
+       its name and seed, so bit 14 changes in every run of more than 255
+       lookups (all but ``macros`` and ``fifo_full``) and bit 15 differs
+       between runs. Before, tags counted up from zero and never reached
+       bit 14.
+   * - A bit of a class length in the merge, and the ranking of class 0
+     - ``defaults``
+     - Four more sets of lengths, (30, 31, 30, 31), (28, 2, 29, 9),
+       (49, 40, 51, 64) and (13, 10, 13, 52), put lengths equal or one
+       apart, so that each bit of each length, set or cleared, changes the
+       winner of some lookup. The classes take indexes 3, 5, 6 and 9 (plus
+       16 times the set number modulo 4), of which none is a subset of
+       another, so a second class taken as winner changes the record.
+   * - Write data bit 61 of one class entry macro inverted
+     - ``macros``
+     - With a key in every way and slot of every class, ``INJECT_ENTRY``
+       inverts one bit of each of the 32 entries, bit (5 + 13n) mod 97 of
+       the n-th, and every key is looked up and searched. A single error is
+       corrected silently, so a write bit that is inverted or stuck in any
+       one macro turns it into a double error, which hides the key.
+   * - Register-side flush request released before the acknowledgement
+     - ``reg_reset``
+     - After the register reset with updates idle, the ``STATUS`` read that
+       follows the held access at once must show flush busy, and flush busy
+       must not rise again once it has fallen. The early release left flush
+       busy low in the second register cycle after the reset.
+
+Mutants the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The register-side clear of a response FIFO write pointer synchroniser. In a
+  flush started by a core reset, the core clears the write pointer at the
+  edge at which its flush request rises, and both cross through synchronisers
+  of two stages, so the pointer stages already hold zero when flush busy
+  rises. In a flush after a register reset, the core has cleared the pointer
+  during the 16 held cycles. No response is written while the register side
+  is busy, because the command FIFO is empty and the response of a command
+  in flight is dropped, so the stage only ever samples zero.
+* The first term of the internal core reset (``!pin_released``). Without it
+  the reset rises one edge later and falls at the same edge, because the
+  stretch count is cleared by the same synchroniser output. That reset drives
+  only the initialisation and the slot timer, whose outputs are masked by the
+  halt level, which takes the synchroniser output directly. ``lk_ready``,
+  ``rs_valid`` and the partition resets therefore do not move, and core ready
+  in ``STATUS`` falls one core cycle later, well inside the 30 ns allowed.
+* The update partition's "table ready seen" flag stuck at 0. It feeds only
+  the enable of the partition's root clock gate, which then stays open. An
+  open gate gives the registers behind it the edges of the free-running
+  clock, so only power changes, which the idle window of the workload run
+  measures.
+* The term of the next-hop decoder for a parity error whose syndrome names no
+  position. It needs three inverted bits, and ``WRITE_RECORD`` inverts at most
+  two, as in release 1.0. The fault package plants bits only in the default
+  table macro.

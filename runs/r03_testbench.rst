@@ -75,4 +75,7 @@ that only costs power, a one-cycle shift of the core-ready status inside the
 30 ns the interface allows, an early release of the register-side flush
 request that only moves the flush-busy status, and a decoder term that needs
 three flipped bits, which the injection commands cannot plant. The test plan
-gives the reasoning for each. All twelve runs take 20.8 s together.
+gives the reasoning for each. The early release of the flush request was
+later shown at the ports after all, in the ``STATUS`` read right after a
+register reset, and the release 1.1 bench checks it (Test plan, section
+Release 1.1: default entry parity). The 1.0 bench does not. All twelve runs take 20.8 s together.
