@@ -103,3 +103,9 @@ $(BUILD)/%/eco_patch/eco_report.txt: $(BUILD)/%/eco_patch/lpm_top.odb
 revision-check-eco: route-lpm_top_eco route-lpm_top_short_eco
 	@mkdir -p $(BUILD)/lpm_top_short_eco/checks
 	@$(call compare_revisions,$(BUILD)/lpm_top_eco/final/lpm_top.def,$(BUILD)/lpm_top_short_eco/final/lpm_top.def,$(BUILD)/lpm_top_short_eco/checks/revisions_final.txt,--require-straps)
+
+# Four-state run of each ECO top on the patched RTL and macro models
+# The patched macro model reads the testbench's fault package, which stays idle here.
+ECO_SIM_SOURCES = $(ECO_SRC)/tb/lpm_fault_pkg.sv $(addprefix $(ECO_SRC)/,$(SIM_RTL) $(SIM_MACROS))
+$(foreach folder,$(ECO_FOLDERS),$(eval XPROP_SOURCES_$(folder) = $$(ECO_SIM_SOURCES)))
+$(foreach folder,$(ECO_FOLDERS),$(eval xprop-sim-$(folder): eco-source))
