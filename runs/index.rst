@@ -151,6 +151,24 @@ record beside it has the report lines, the diagnosis and the fix.
      - not reported
      - drc pass, 0 router violations
      - 83,737 / 83,710 cells
+   * - `r11 <r11_model_load_probe.rst>`_ hold of the ``lk_`` inputs through the timing models
+     - ``0bd062a``
+     - model load probe, both revisions of 1.0 and 1.1, SS and FF
+     - not timed
+     - not timed
+     - lumped load up to +7.7 ps optimistic; -4.0 to +0.3 ps with early loads
+     - not run
+     - not run
+     - not counted
+   * - `r12 <r12_eco.rst>`_ default entry parity by ECO, whole sign-off of both ECO tops
+     - ``e475061``
+     - ECO on both final databases, every check but levels passed
+     - +77.2 / +108.7
+     - 0
+     - +12.7 / +11.3
+     - not reported
+     - drc pass, 0 router violations
+     - 87 cells added, 202 / 220 nets rerouted
 
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.

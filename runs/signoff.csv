@@ -36,6 +36,25 @@ lpm_top,setup_slack_ns,0.077185
 lpm_top,synth_cells,3976
 lpm_top,timed_endpoints,8394
 lpm_top,wire_length_um,343539
+lpm_top_eco,bench_idle_end_ns,17025
+lpm_top_eco,bench_idle_start_ns,14977
+lpm_top_eco,bench_latency_cycles,12
+lpm_top_eco,bench_load_end_ns,14707.5
+lpm_top_eco,bench_load_start_ns,6515.5
+lpm_top_eco,bench_lookup_mps,875
+lpm_top_eco,cell_area_um2,1241.52
+lpm_top_eco,core_area_um2,246520
+lpm_top_eco,die_area_um2,275188
+lpm_top_eco,excepted_endpoints,8
+lpm_top_eco,exceptions,6
+lpm_top_eco,hold_slack_ns,0.01268
+lpm_top_eco,max_delays_ns,1
+lpm_top_eco,period_ns,1
+lpm_top_eco,power_mw,156.824
+lpm_top_eco,setup_slack_ns,0.077185
+lpm_top_eco,synth_cells,3968
+lpm_top_eco,timed_endpoints,8418
+lpm_top_eco,wire_length_um,344891
 lpm_top_short,bench_idle_end_ns,17025
 lpm_top_short,bench_idle_start_ns,14977
 lpm_top_short,bench_latency_cycles,12
@@ -55,6 +74,25 @@ lpm_top_short,setup_slack_ns,0.108683
 lpm_top_short,synth_cells,3976
 lpm_top_short,timed_endpoints,8394
 lpm_top_short,wire_length_um,341462
+lpm_top_short_eco,bench_idle_end_ns,17025
+lpm_top_short_eco,bench_idle_start_ns,14977
+lpm_top_short_eco,bench_latency_cycles,12
+lpm_top_short_eco,bench_load_end_ns,14707.5
+lpm_top_short_eco,bench_load_start_ns,6515.5
+lpm_top_short_eco,bench_lookup_mps,875
+lpm_top_short_eco,cell_area_um2,1242.33
+lpm_top_short_eco,core_area_um2,246520
+lpm_top_short_eco,die_area_um2,253172
+lpm_top_short_eco,excepted_endpoints,8
+lpm_top_short_eco,exceptions,6
+lpm_top_short_eco,hold_slack_ns,0.011293
+lpm_top_short_eco,max_delays_ns,1
+lpm_top_short_eco,period_ns,1
+lpm_top_short_eco,power_mw,156.844
+lpm_top_short_eco,setup_slack_ns,0.108683
+lpm_top_short_eco,synth_cells,3968
+lpm_top_short_eco,timed_endpoints,8418
+lpm_top_short_eco,wire_length_um,342996
 lpm_update,bench_idle_end_ns,17025
 lpm_update,bench_idle_start_ns,14977
 lpm_update,bench_latency_cycles,12
