@@ -1,13 +1,89 @@
-Raiatea-LPM release 1.0
-=======================
+Raiatea-LPM release notes
+=========================
 
-Release 1.0 of Raiatea-LPM is commit ``808e9ea``, tagged ``v1.0``. It holds the
+Release 1.1
+-----------
+
+Release 1.1 of Raiatea-LPM adds an even
+parity bit to each default entry and reports a parity error of the default
+entry that a lookup uses on ``rs_error`` (Raiatea-LPM interface, section
+Default entry parity). In 1.0 a flipped bit of a default entry changed the
+result of every lookup of that VRF that missed all classes, and ``rs_error``
+stayed low.
+
+The change was made as a functional ECO on the 1.0 final database of each
+revision. 87 cells were added near the default table and the result stage,
+6 cells (7 in the short revision) that drove only the old logic were removed,
+and no other cell, partition, SRAM or pin moved. Ports, pins, the abstract,
+partitions, latency and throughput are those of 1.0. Run r12 records the ECO.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, model, macro model and testbench changes
+     - patches in ``eco/default_parity/``, applied by ``make eco-source`` to a
+       copy under ``build/eco/src``. ``rtl/``, ``tb/``, ``model/`` and
+       ``macros/`` hold 1.0.
+   * - Base revision of the top
+     - ``build/lpm_top_eco/`` and ``build/handoff/lpm_top_eco/``
+   * - Short revision of the top
+     - ``build/lpm_top_short_eco/`` and ``build/handoff/lpm_top_short_eco/``
+   * - Abstracts, timing models and pin tables
+     - ``views/lpm_top_eco/`` and ``views/lpm_top_short_eco/``
+   * - What changes for integration
+     - Raiatea-LPM integration, section Release 1.1
+
+Sign-off
+~~~~~~~~
+
+Each 1.1 top passed every check that judges it in a whole sign-off run, and
+the levels check once the partitions' runs existed (r12). The figures that the
+ECO can move are in the README.
+
+Known limits
+~~~~~~~~~~~~
+
+* The flow places no spare cells, so a change after tapeout cannot be made in
+  the metal layers alone. This ECO added cells in the base layers, in the
+  rows beside the logic it changed, which only a new set of base masks can
+  carry.
+* The ECO's cells were placed by the project's own search for free sites,
+  not by the router's placer, and the released cells were held in place. The
+  frozen check of sign-off confirms that no released cell moved.
+* The patched RTL, model and testbench exist only as patches applied to a
+  copy. ``rtl/``, ``tb/`` and ``model/`` hold 1.0, so that ``make`` still
+  rebuilds the 1.0 databases exactly.
+* The package comment in ``rtl/lpm_pkg.sv`` still gives bits 14:12 of a
+  default entry as zero. The package is shared with the partitions, whose
+  signed-off runs keep their RTL, so the patch leaves it.
+* The bench plants parity errors through the default table's macro model,
+  since no command reaches the reserved bits, and it cannot show in which of
+  the two slots of ``WRITE_DEFAULT`` the write takes effect.
+* Four surviving mutants of the 1.1 draw cannot be seen at the ports (Test
+  plan, section Release 1.1: default entry parity).
+* The 1.1 timing models remove the lumped-load optimism for the constraints'
+  driver. With stronger drivers hold can still read up to 3.4 ps optimistic,
+  so the integration guide asks for 4 ps of margin.
+* The functional clock-to-output arc of ``scan_out[1]`` is up to 68 ps longer
+  than in 1.0 at SS, which only the shift mode uses.
+* The limits of release 1.0 below still hold, apart from the hold margin.
+
+Release 1.0
+-----------
+
+Release 1.0 of Raiatea-LPM is commit ``808e9ea``. It holds the
 frozen RTL of ``ce1c6b6``, both partitions and both revisions of the top,
 signed off at 1.0 GHz at the SS corner, and the hand-off views that
 ``make handoff`` builds for each revision.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +107,7 @@ result by ``make signoff``. The GDS, netlists, SPEF and databases are not
 committed.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
 ``808e9ea``, with the release bars of the sign-off command applied to every
@@ -68,7 +144,7 @@ The figures of every level and revision stand in the README, from the run of
 the release run.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The placed cell count is 83,737 (base) and 83,710 (short) against the
   requirements' trial estimate of about 126,000. The plan's size was corrected
@@ -82,3 +158,9 @@ Known limits
   for 8 ps of hold margin there.
 * The comparison of the two revisions reads pins, partitions, SRAMs, outlines
   and straps, not signal wires.
+* The flow places no spare cells, so a change after tapeout cannot be made in
+  the metal layers alone. It needs new cells in the base layers, as release
+  1.1 did.
+* The early release of the register-side flush request, a surviving mutant,
+  was taken as unobservable. Release 1.1's bench shows it at the ports and
+  checks it. The 1.0 bench does not.

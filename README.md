@@ -16,15 +16,46 @@ revision takes 8% of the base height off the north edge (663.552 x 381.54 um)
 for a DPU floorplan that needs that strip. How to integrate either one is
 described in [doc/integration.rst](doc/integration.rst).
 
-## Status
+Release 1.1 adds an even parity bit to each default entry and reports its
+errors on `rs_error`. It was made by a functional ECO on the signed-off 1.0
+layout of each revision, and leaves the pins, outline, partitions, latency and
+rate of 1.0 as they are.
 
-Both revisions are **signed off**. Every level gives SIGNOFF PASS, the
-project's own checks pass for both revisions, and nothing is left in
-[signoff/pending](signoff/pending).
+## Release 1.1
 
-Release 1.0 is commit `808e9ea`, tagged `v1.0`. `make signoff` with the
-release bars passed on a clean checkout of it (r10), with the same figures as
-below; see the [release note](doc/release.rst).
+Both 1.1 tops passed every check that judges them in whole sign-off runs on
+this machine, with equivalence to the resynthesized netlist, the patched
+testbench, the frozen 1.0 placement, DRC, LVS and timing among them (r12). The
+levels check, which needs the partitions' own runs on the same machine, passed
+once those had run. The 1.1 views stand in `views/lpm_top_eco/` and
+`views/lpm_top_short_eco/`, and what changes for integration is in
+[doc/integration.rst](doc/integration.rst), section Release 1.1.
+
+The figures of 1.1 come from the runs of r12, on the tree of `e475061`. Only what the ECO can move
+is listed; the partitions, the outline and the pins are those of 1.0 below.
+
+| Target (specification) | Limit | Base 1.1 | Short 1.1 | Run |
+| --- | --- | --- | --- | --- |
+| Core clock at SS | 1.0 GHz | top on its partitions' views +77.2 ps (1.0: +77.2) | +108.7 ps (1.0: +108.7) | r12 |
+| Hold at FF | 10 ps uncertainty | top +12.7 ps (1.0: +12.7) | +11.3 ps (1.0: +11.6) | r12 |
+| New paths at SS and FF | 1.0 GHz, hold met | setup +365.3 ps or more, hold +25.0 ps or more | setup +388.4 ps or more | r12 |
+| Lookup rate, latency | 875 M/s, 16 cycles | 875 M/s, 12 cycles | same | r12 |
+| Default entry parity | every bit flip reported as specified | all 16 bits of valid and empty entries, pairs, class hits, rewrites, reset | same bench | r12 |
+| ECO size | own estimate | 87 cells added, 6 removed, 0 moved, 202 nets rerouted | 87, 7, 0, 220 | r12 |
+| Placed cells of the top | none | 10,200 (1.0: 10,119) | 10,172 (1.0: 10,092) | r12 |
+| SLVT share | at most 32% | 9.26% in total | 9.25% | r12 |
+| Scan chains | per clock, through the top | 10 chains shifted in simulation; chains 2, 3 and 4 longer by 1, 4 and 1 flops | same | r12 |
+| Hold margin asked of the chain on `lk_` and `scan_in` | none | 4 ps with the 1.1 models (8 ps with 1.0's) | same | r11 |
+| Top's whole sign-off run | none | 19 min 50 s, 14.9 GB in the largest process | 21 min 56 s, 14.9 GB | r12 |
+
+## Release 1.0
+
+Both revisions of 1.0 are **signed off**. Every level gives SIGNOFF PASS, and
+the project's own checks pass for both revisions.
+
+Release 1.0 is commit `808e9ea`. `make signoff` with the release bars passed
+on a clean checkout of it (r10), with the same figures as below; see the
+[release note](doc/release.rst).
 
 - `lpm_class` and `lpm_update` each gave **SIGNOFF PASS** (29 checks passed,
   the outline goal included) in `make signoff` from a clean checkout of
@@ -92,19 +123,21 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | The test command: testbench, coverage and mutants through sign-off, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check, the comparison of the two revisions' floorplans, and the failing case of each check |
+| `make check` | The test command: testbench, coverage and mutants through sign-off, the 1.1 testbench on the patched copy, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check, the comparison of the two revisions' floorplans, and the failing case of each check |
+| `make eco-source`, `make eco-bench` | The patched copy of release 1.1 under `build/eco/src`, and its testbench through sign-off |
 | `make synth` | Synthesis of every level |
 | `make place` | Every level from floorplan to placed timing |
-| `make` | Every level and both revisions of the top to GDS, and the hand-off views of both revisions |
-| `make route` | Every level and both revisions of the top to GDS |
-| `make signoff` | Every level and both revisions of the top to GDS, the hand-off views, the whole sign-off run of each level and revision, and the project's own checks; about 1 hour 50 minutes on this machine. `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | The hand-off views of both revisions under `build/handoff/`, with the abstract and the timing models checked against the layout |
-| `make project-checks` | For both revisions: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
+| `make` | Every level and both revisions of the top to GDS, both revisions of 1.1 by ECO, and the hand-off views of all four tops |
+| `make route` | Every level, both revisions of the top and both ECO tops of 1.1 to GDS |
+| `make signoff` | Everything that `make` builds, the whole sign-off run of each level, of both 1.0 tops and of both 1.1 tops, and the project's own checks of all four tops; about 3 hours on this machine (estimated from r10 and r12). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | The hand-off views of both revisions of 1.0 and 1.1 under `build/handoff/`, with the abstract and the timing models checked against the layout |
+| `make model-load-probe` | The timing models of every top against flat timing behind the constraints' driver, with the lumped-load term split out (r11) |
+| `make project-checks` | For both revisions of 1.0 and 1.1: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
 
 ## Documents
 
 - [doc/integration.rst](doc/integration.rst): how to integrate either revision into the DPU
-- [doc/release.rst](doc/release.rst): the release note of 1.0
+- [doc/release.rst](doc/release.rst): the release notes of 1.1 and 1.0
 - [doc/plan.rst](doc/plan.rst): the specification of the implementation, with floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, commands and responses
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
