@@ -270,7 +270,7 @@ P7.
        the mutants of the parity logic
    * - P2
      - The plan estimated the parity check at about 250 ps. Synthesis builds
-       it from full-adder sum stages, and it takes about 530 ps with setup
+       it from full-adder sum stages, and it takes 530 to 555 ps with setup
        once routed.
      - low
      - The plan gives the measured slack of every new path.
@@ -281,7 +281,7 @@ P7.
      - low
      - The plan says that each carry register feeds the next through an
        inverter, which meets hold.
-     - Run r12 (hold +25.0 ps or more at FF) and the slack check of both ECO
+     - Run r12 (hold +25.5 ps or more at FF) and the slack check of both ECO
        tops
    * - P4
      - The plan cited a run record of the ECO that did not exist.

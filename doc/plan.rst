@@ -363,26 +363,26 @@ feeds the next through an inverter, as the 1.0 carry registers do.
      - Setup at SS
      - Hold at FF
    * - ``carry_error[3]`` (E2 to E3)
-     - +436.4 ps
-     - +64.1 ps
+     - +415.9 ps
+     - +67.3 ps
    * - ``carry_error[4]`` to ``carry_error[7]``
-     - +797.3 ps or more
-     - +25.0 ps or more
+     - +803.4 ps or more
+     - +26.0 ps or more
    * - ``carry_parity``
-     - +384.5 ps
+     - +383.0 ps
      - +121.6 ps
    * - ``merge_entry[14]``
      - +367.3 ps
      - +58.5 ps
    * - ``result_error``
-     - +365.3 ps
+     - +363.5 ps
      - +65.0 ps
 
 The figures are the ECO stage's own timing (run r12). Before the ECO, the
 estimate for the E2 to E3 path was about 250 ps of the 970 ps that the clock
-leaves after uncertainty. The routed path takes about 530 ps with setup, since
+leaves after uncertainty. The routed path takes about 555 ps with setup, since
 the full-adder stages are slower than two-input XORs, and still leaves over
-400 ps.
+400 ps. The short revision's figures are within 30 ps of these (run r12).
 
 Update slot and ``lk_ready``
 ----------------------------

@@ -4,7 +4,7 @@ Raiatea-LPM release notes
 Release 1.1
 -----------
 
-Release 1.1 of Raiatea-LPM adds an even
+Release 1.1 of Raiatea-LPM is commit ``1cf0f92``. It adds an even
 parity bit to each default entry and reports a parity error of the default
 entry that a lookup uses on ``rs_error`` (Raiatea-LPM interface, section
 Default entry parity). In 1.0 a flipped bit of a default entry changed the
@@ -42,9 +42,42 @@ Contents
 Sign-off
 ~~~~~~~~
 
-Each 1.1 top passed every check that judges it in a whole sign-off run, and
-the levels check once the partitions' runs existed (r12). The figures that the
-ECO can move are in the README.
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
+``1cf0f92``, with the release bars of the sign-off command applied to every
+configuration and nothing in the pending list (run r13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level
+     - Verdict
+     - Run
+   * - ``lpm_class``
+     - SIGNOFF PASS, 29 checks passed
+     - r13
+   * - ``lpm_update``
+     - SIGNOFF PASS, 29 checks passed
+     - r13
+   * - ``lpm_top``, base revision of 1.0
+     - SIGNOFF PASS, 31 checks passed
+     - r13
+   * - ``lpm_top``, short revision of 1.0
+     - SIGNOFF PASS, 32 checks passed
+     - r13
+   * - ``lpm_top_eco``, base revision of 1.1
+     - SIGNOFF PASS, 32 checks passed
+     - r13
+   * - ``lpm_top_short_eco``, short revision of 1.1
+     - SIGNOFF PASS, 32 checks passed
+     - r13
+   * - Project checks of all four tops
+     - all passed
+     - r13
+
+The run took 1 hour 54 minutes on this machine, with at most 27.6 GB in use.
+Every figure equals the README's, which come from r12 and r09. The ECO itself,
+its size against the estimate and its sign-off runs are recorded in r12.
 
 Known limits
 ~~~~~~~~~~~~

@@ -169,8 +169,17 @@ record beside it has the report lines, the diagnosis and the fix.
      - not reported
      - drc pass, 0 router violations
      - 87 cells added, 202 / 220 nets rerouted
+   * - `r13 <r13_release.rst>`_ release run of 1.1, ``make signoff`` with the release bars
+     - ``1cf0f92``
+     - every level, both 1.0 tops and both 1.1 tops SIGNOFF PASS, project checks pass
+     - +7.6 / +16.0 / +77.2 / +108.7 / +77.2 / +108.7
+     - 0
+     - +5.9 / +4.9 / +12.7 / +11.6 / +12.7 / +11.3
+     - not reported
+     - drc pass, 0 router violations
+     - 83,737 / 83,710 / 83,818 / 83,790 cells
 
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.
 
-WNS, hold and overflow are given for ``lpm_class`` / ``lpm_update`` / ``lpm_top``, setup at SS and hold at FF, with the short revision of ``lpm_top`` last where a run has both.
+WNS, hold and overflow are given for ``lpm_class`` / ``lpm_update`` / ``lpm_top``, setup at SS and hold at FF, with the short revision of ``lpm_top`` after the base where a run has both, and the ECO tops of 1.1 after those.

@@ -146,9 +146,12 @@ The stage summaries of the router before and after the ECO:
      - 10,172
 
 The new paths, from ``build/FOLDER/eco_patch/new_paths.rpt``, all have
-hundreds of ps of setup slack and over 25 ps of hold slack. The E2 to E3 parity
-path is the longest at +415.9 ps (base) and +388.4 ps (short), since synthesis
-builds the 14-bit XOR from full-adder sum stages. The last flop of scan chain 1,
+hundreds of ps of setup slack and over 25 ps of hold slack. The least setup
+slack is into ``result_error``, +363.5 ps (base) and +347.7 ps (short). The
+parity check from E2 to E3 leaves +415.9 and +388.4 ps, although synthesis
+builds the 14-bit XOR from full-adder sum stages. The least hold slack is
++26.0 and +25.5 ps, on the carry flops, which feed each other through an
+inverter. The last flop of scan chain 1,
 ``u_default_table.select[0]``, now also drives the parity select, so the
 functional clock-to-output arc of ``scan_out[1]`` in the timing models grows by
 up to 68 ps at SS. Every other arc stays within 0.21 ps of 1.0.

@@ -23,22 +23,42 @@ rate of 1.0 as they are.
 
 ## Release 1.1
 
-Both 1.1 tops passed every check that judges them in whole sign-off runs on
-this machine, with equivalence to the resynthesized netlist, the patched
-testbench, the frozen 1.0 placement, DRC, LVS and timing among them (r12). The
-levels check, which needs the partitions' own runs on the same machine, passed
-once those had run. The 1.1 views stand in `views/lpm_top_eco/` and
-`views/lpm_top_short_eco/`, and what changes for integration is in
-[doc/integration.rst](doc/integration.rst), section Release 1.1.
+Both 1.1 tops are **signed off**. Release 1.1 is commit `1cf0f92`.
+`make signoff` with the release bars passed on a clean checkout of it (r13):
+every level, both 1.0 tops and both 1.1 tops gave **SIGNOFF PASS**, and the
+project's own checks passed for all four tops, in 1 hour 54 minutes. See the
+[release note](doc/release.rst). Nothing is left in
+[signoff/pending](signoff/pending).
 
-The figures of 1.1 come from the runs of r12, on the tree of `e475061`. Only what the ECO can move
-is listed; the partitions, the outline and the pins are those of 1.0 below.
+- `lpm_top_eco` (base) and `lpm_top_short_eco` (short) each gave
+  **SIGNOFF PASS** with 32 checks passed, among them equivalence with the
+  resynthesized netlist, the patched testbench and its mutants, frozen 1.0
+  ports, pins, pin order, outline, placement and clock tree, the ECO's size
+  goals, DRC, LVS, timing, levels, rebuilt views and the record (r13).
+- The project's checks passed on both ECO databases: flat timing at SS and FF
+  in both modes, skew and insertion delay, IR with the worst partition, idle
+  ratio, scan shift through all ten chains, four-state simulation of the
+  patched RTL, SLVT share, the floorplan check and the comparison of the two
+  ECO tops (r13).
+- The 1.1 views stand in `views/lpm_top_eco/` and `views/lpm_top_short_eco/`.
+  What changes for integration is in [doc/integration.rst](doc/integration.rst),
+  section Release 1.1.
+
+The figures of 1.1 come from the runs of r12, on the tree of `e475061`, and
+the release run r13 of `1cf0f92` gave the same. The flat, IR and idle rows come
+from r13. Only what the ECO can move is listed; the partitions, the outline
+and the pins are those of 1.0 below.
 
 | Target (specification) | Limit | Base 1.1 | Short 1.1 | Run |
 | --- | --- | --- | --- | --- |
 | Core clock at SS | 1.0 GHz | top on its partitions' views +77.2 ps (1.0: +77.2) | +108.7 ps (1.0: +108.7) | r12 |
 | Hold at FF | 10 ps uncertainty | top +12.7 ps (1.0: +12.7) | +11.3 ps (1.0: +11.6) | r12 |
-| New paths at SS and FF | 1.0 GHz, hold met | setup +365.3 ps or more, hold +25.0 ps or more | setup +388.4 ps or more | r12 |
+| Flat timing, whole block | 1.0 GHz at SS, hold at FF | setup WNS +68.4 ps, hold +5.9 ps, shift +802.5 ps and +5.9 ps | same | r13 |
+| Clock insertion delay and skew, flat | 595 ps, 100 ps | `core_clk` 314.3 to 343.4 ps, skew 29.1 ps | 313.8 to 353.7 ps, 39.9 ps | r13 |
+| Static IR drop with the worst partition | 3% per rail | 2.126% (VDD), 2.170% (VSS) | same | r13 |
+| Idle standard-cell power | 15% of full load | 8.76% (3.543 of 40.420 mW) | 8.79% | r13 |
+| Power in the workload | none | 156.82 mW at TT | 156.84 mW | r13 |
+| New paths at SS and FF | 1.0 GHz, hold met | setup +363.5 ps or more, hold +26.0 ps or more | +347.7 ps, +25.5 ps | r12 |
 | Lookup rate, latency | 875 M/s, 16 cycles | 875 M/s, 12 cycles | same | r12 |
 | Default entry parity | every bit flip reported as specified | all 16 bits of valid and empty entries, pairs, class hits, rewrites, reset | same bench | r12 |
 | ECO size | own estimate | 87 cells added, 6 removed, 0 moved, 202 nets rerouted | 87, 7, 0, 220 | r12 |
@@ -47,6 +67,7 @@ is listed; the partitions, the outline and the pins are those of 1.0 below.
 | Scan chains | per clock, through the top | 10 chains shifted in simulation; chains 2, 3 and 4 longer by 1, 4 and 1 flops | same | r12 |
 | Hold margin asked of the chain on `lk_` and `scan_in` | none | 4 ps with the 1.1 models (8 ps with 1.0's) | same | r11 |
 | Top's whole sign-off run | none | 19 min 50 s, 14.9 GB in the largest process | 21 min 56 s, 14.9 GB | r12 |
+| `make signoff`, every level and all four tops | 5 hours | 1 hour 54 minutes, at most 27.6 GB in use, 14.7 GB in the largest process | in the same run | r13 |
 
 ## Release 1.0
 
@@ -129,7 +150,7 @@ folder.
 | `make place` | Every level from floorplan to placed timing |
 | `make` | Every level and both revisions of the top to GDS, both revisions of 1.1 by ECO, and the hand-off views of all four tops |
 | `make route` | Every level, both revisions of the top and both ECO tops of 1.1 to GDS |
-| `make signoff` | Everything that `make` builds, the whole sign-off run of each level, of both 1.0 tops and of both 1.1 tops, and the project's own checks of all four tops; about 3 hours on this machine (estimated from r10 and r12). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Everything that `make` builds, the whole sign-off run of each level, of both 1.0 tops and of both 1.1 tops, and the project's own checks of all four tops; 1 hour 54 minutes on this machine (r13). `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | The hand-off views of both revisions of 1.0 and 1.1 under `build/handoff/`, with the abstract and the timing models checked against the layout |
 | `make model-load-probe` | The timing models of every top against flat timing behind the constraints' driver, with the lumped-load term split out (r11) |
 | `make project-checks` | For both revisions of 1.0 and 1.1: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
