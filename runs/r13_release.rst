@@ -128,4 +128,5 @@ The record check of every configuration found its figures within 2% of
 ``runs/signoff.csv``.
 
 CI (``.ci/run``) passed on a clean clone of ``d2dfad1``, whose code equals the
-release's, in 553 s.
+release's, in 553 s, and on a clean clone of ``2ce5066``, which adds this
+record, in 501 s.
