@@ -195,7 +195,7 @@ complete with ``reg_pslverr`` high, return zero and change nothing.
    * - 0x000
      - ``ID``
      - R
-     - 0x4C504D01
+     - 0x4C504D02 from release 1.2 (section Identification)
    * - 0x004
      - ``STATUS``
      - R
@@ -218,6 +218,36 @@ complete with ``reg_pslverr`` high, return zero and change nothing.
      - ``RSP1``
      - R
      - Bits 63:32 of the oldest response, which is then removed
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` bits 31:8 read 0x4C504D ("LPM") in every release. Bits 7:0 are the
+revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Release
+     - ``ID``
+     - Note
+   * - 1.0
+     - 0x4C504D01
+     -
+   * - 1.1
+     - 0x4C504D01
+     - Reports default entry parity errors, but reads the same as 1.0
+   * - 1.2
+     - 0x4C504D02
+     -
+
+Each revision bit is driven by a tie cell, so a later change in the metal
+layers alone can give a part another revision. A read of ``ID`` returns the
+same value in every cycle in which the register domain is out of reset, in
+the first access after the register reset ends too, and does not depend on
+the core domain. It reads normally during a core reset and a flush. A write
+to ``ID`` completes with ``reg_pslverr`` high and changes nothing.
 
 A push completes at once. It completes with ``reg_pslverr`` high and changes
 nothing when the core is not ready (in reset or initialising), when a flush is

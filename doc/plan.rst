@@ -1192,9 +1192,10 @@ result stage.
 
 The height is set by two class partitions and the northern 8% that stays free,
 and the width follows from the 1.6 to 1 outline, so the top's own utilisation
-is only about 7% (estimate). Its spare area holds decap and fill. The flow
-places no spare cells, so a change after tapeout needs new cells in the base
-layers and cannot be made in the metal layers alone.
+is only about 7% (estimate). Its spare area holds decap and fill. Releases
+1.0 and 1.1 hold no spare cells, so a change to them after tapeout needs new
+cells in the base layers. Release 1.2 adds spare groups to every level
+(section Spare cells and revision).
 Channels between partitions are 8.64 um, within the 10 um limit.
 
 The key pins stand on the west edge within 40 um of the middle of the channel
@@ -1219,6 +1220,170 @@ revision's shapes, and its north pins keep their order and x positions because
 they follow the update partition. Its scan chains keep the base order, so one
 set of test patterns serves both revisions. Only the top is rebuilt, from its
 floorplan on, with the frozen RTL and the signed-off partitions.
+
+Spare cells and revision
+------------------------
+
+Release 1.2 adds spare cells to every level and makes the revision byte of
+``ID`` settable in the metal layers. It is made by an ECO on the released
+layouts: the 1.0 databases of both partitions and the 1.1 database of each
+revision's top. Function, ports, pins, outlines, partition places, latency
+and rate do not change, apart from the value that ``ID`` reads (Raiatea-LPM
+interface, section Registers).
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares stand in groups of twelve cells. Each group has its own ``TIELOx1``
+cell, which drives every input of the group, clock and scan pins included.
+Outputs stay open. The mix covers what the 1.1 ECO used, which was mostly
+inverters and AND-OR gates that two-input NANDs and NORs rebuild, and the
+usual late fixes.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register, of the kind that every level uses
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - gating and decode terms, AND with an inverter
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - OR terms, clear and set terms
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity, mux select
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - AND-OR term of a next state
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - OR-AND term of a next state
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - parity and compare bits
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - two-input multiplexer, with one of the inverters as select
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - a long wire or a heavy load
+
+The kit has no multiplexer cell, so ``AO22x1`` serves as one. Spares use the
+regular threshold, which leaks least. A later fix that needs speed gets none
+from a threshold swap, because that needs new base layers.
+
+Spares are placed on sites that only fill and decap occupy, outside the
+2.16 um halo of every SRAM and partition, and are fixed in place. They have
+no clock and join no scan chain, so they add leakage only. A later change
+that uses the spare flop connects its clock pin to the nearest leaf net of
+its clock tree, its scan enable to ``scan_en``'s nearest buffer net or the tie,
+and checks skew and hold at the flop again. The spare's own tie cell stays
+connected to the inputs that the change does not use.
+
+Counts and distance
+~~~~~~~~~~~~~~~~~~~
+
+A level gets ``k`` groups, about 1% of its placed cells. The groups are spread
+over the level's logic, not over its die, because the SRAMs and partitions
+hold no logic. The ECO takes the centres of the level's placed logic cells
+from the released database and chooses ``k`` sites that keep the farthest
+cell as near as it can: the farthest cell from the sites so far is added as a
+site, and each site then moves to the centre of the smallest diamond (a
+Manhattan circle) that holds the cells nearest to it, until the farthest
+distance stops falling. Each
+group is placed on the free sites nearest its point.
+
+A group serves about ``1/k`` of the die. If that share were a square of side
+``s = sqrt(W * H / k)``, no point in it would be farther than ``s`` from its
+centre in Manhattan distance. The largest distance from a logic cell's centre
+to the centre of its nearest group is therefore held to ``s`` at each level.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+   :widths: 22 16 12 14 16 20
+
+   * - Level
+     - Placed cells (1.1)
+     - Groups
+     - Spare cells
+     - Die (um)
+     - Distance limit
+   * - ``lpm_class``
+     - 13,888
+     - 12
+     - 144
+     - 155.52 x 174.96
+     - 47.6 um
+   * - ``lpm_update``
+     - 18,100
+     - 15
+     - 180
+     - 81.216 x 79.92
+     - 20.8 um
+   * - ``lpm_top`` base
+     - 10,208
+     - 8
+     - 96
+     - 663.552 x 414.72
+     - 185.5 um
+   * - ``lpm_top`` short
+     - 10,200 (estimate)
+     - 8
+     - 96
+     - 663.552 x 381.54
+     - 177.9 um
+
+At the top, the groups follow the spine and the east band, where
+the top's logic stands. The distances are measured on each final database by
+the project's spare check (section Measured figures).
+
+Revision tie cells
+~~~~~~~~~~~~~~~~~~
+
+The update partition holds eight pairs of tie cells in ``lpm_revision``, the
+wrapper under ``lpm_apb_port``. Bit ``i`` of the revision is driven by
+``u_bit<i>_tie``, and ``u_bit<i>_other`` of the other value stands beside it
+with its output open. Release 1.2 drives 0x02. The ID read logic takes the
+eight bits as inputs, so synthesis cannot fold them into constants. The pairs
+stand together next to the ``prdata[7:0]`` registers of the register port.
+
+The ECO synthesizes the patched RTL of the update partition and copies the
+next-state cones of ``prdata[7:0]`` into the released layout, the driving tie
+cells included, and removes the old cones' cells that then drive nothing. The
+cones run at ``reg_clk`` (5 ns), so their timing has ample room. Estimates
+before the ECO: under 150 logic cells added and up to 100 removed in the cones,
+plus the 16 tie cells.
+
+ECO size
+~~~~~~~~
+
+.. list-table:: Estimate of each level's ECO
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level
+     - Cells added
+     - Nets rerouted
+   * - ``lpm_class``
+     - 156 (144 spares, 12 ties)
+     - 12 new tie nets, and neighbours that the router moves (goal 60)
+   * - ``lpm_update``
+     - 195 spares and ties, 16 revision ties, the ID cones
+     - 15 tie nets, the cones' nets, and neighbours (goal 400)
+   * - ``lpm_top``
+     - 104 (96 spares, 8 ties)
+     - 8 tie nets and neighbours (goal 40)
+
+Each 1.2 top is the 1.1 top of its revision with the 1.2 partitions in place
+of the 1.0 ones. The partitions' outlines, pins and abstracts do not change,
+so the top's wiring to them stays as routed.
 
 Power grid
 ----------
