@@ -29,7 +29,7 @@ $(BUILD)/%.spef: $(BUILD)/%.odb
 
 # Final folder of a level in one revision
 # $(1) level, $(2) revision folder
-handoff_final = $(BUILD)/$(if $(filter lpm_top,$(1)),$(2),$(1))/final
+handoff_final = $(BUILD)/$(if $(filter lpm_top,$(1)),$(2),$(call partition_folder,$(1),$(2)))/final
 
 # Rules of one revision
 # $(1) revision folder, $(2) revision or empty for the base
@@ -40,7 +40,7 @@ $(HANDOFF_DIR)/$(1)/$(HANDOFF_GDS): $(BUILD)/$(1)/final/lpm_top.gds
 
 $(HANDOFF_DIR)/$(1)/$(HANDOFF_LEF): $(BUILD)/$(1)/final/lpm_top.odb flow/handoff_lef.tcl flow/setup.tcl flow/common.tcl \
     flow/lpm_top/settings.tcl $(if $(2),flow/lpm_top/$(2).tcl)
-	$$(call run_layout,lpm_top,$(BUILD)/$(1)/handoff_lef,flow/handoff_lef.tcl,$(BUILD)/$(1)/final/lpm_top.odb,,,,$(2))
+	$$(call run_layout,lpm_top,$(BUILD)/$(1)/handoff_lef,flow/handoff_lef.tcl,$(BUILD)/$(1)/final/lpm_top.odb,,,,$(2),BUILD_ROOT=$(call folder_root,$(1)))
 	@mkdir -p $$(@D)
 	@cp $(BUILD)/$(1)/handoff_lef/lpm_top.lef $$@
 
@@ -64,7 +64,7 @@ $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1)/lpm_top.$(mode).sdc: constraints/lpm_top.$(mode).sdc $(BUILD)/$(1)/final/lpm_top.odb \
     $(BUILD)/$(1)/final/lpm_top.spef flow/handoff_sdc.tcl
 	@mkdir -p $(BUILD)/$(1)/handoff_sdc_$(mode)
-	$$(call run_layout,lpm_top,$(BUILD)/$(1)/handoff_sdc_$(mode),flow/handoff_sdc.tcl,$(BUILD)/$(1)/final/lpm_top.odb,,,,$(2),HANDOFF_MODE=$(mode) HANDOFF_SPEF=$(abspath $(BUILD)/$(1)/final/lpm_top.spef) SDC_FILE=$(abspath constraints/lpm_top.$(mode).sdc))
+	$$(call run_layout,lpm_top,$(BUILD)/$(1)/handoff_sdc_$(mode),flow/handoff_sdc.tcl,$(BUILD)/$(1)/final/lpm_top.odb,,,,$(2),BUILD_ROOT=$(call folder_root,$(1)) HANDOFF_MODE=$(mode) HANDOFF_SPEF=$(abspath $(BUILD)/$(1)/final/lpm_top.spef) SDC_FILE=$(abspath constraints/lpm_top.$(mode).sdc))
 	@mkdir -p $$(@D)
 	@cp $(BUILD)/$(1)/handoff_sdc_$(mode)/lpm_top.$(mode).sdc $$@
 )

@@ -107,10 +107,10 @@ REVISIONS_lpm_top := short
 revision_folder = $(if $(2),$(1)_$(2),$(1))
 revision_inputs_floorplan = $(BUILD)/$(1)/floorplan/pin_shapes.tcl
 revision_inputs_scan_stitch = $(BUILD)/$(1)/scan_stitch/scan_order.tcl
-TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision)) $(ECO_FOLDERS)
+TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision)) $(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)
 
 # Revision of a top folder, empty for the base: an ECO folder takes its released revision's
-folder_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(patsubst %_eco,%,$(1))))
+folder_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(patsubst %_spare,%,$(patsubst %_eco,%,$(1)))))
 
 # Side files of the base's stages
 $(BUILD)/lpm_top/floorplan/pin_shapes.tcl: $(BUILD)/lpm_top/floorplan/lpm_top.odb
@@ -291,7 +291,7 @@ signoff_run_folder = $(BUILD)/signoff/$(1)
 # $(1) output folder, $(2) mode, $(3) corner, $(4) views, $(5) damaged case, $(6) revision's folder
 define run_flat_timing
 	@mkdir -p $(1)
-	@cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) CONSTRAINTS_DIR=$(abspath constraints) \
+	@cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(call folder_root,$(6)) CONSTRAINTS_DIR=$(abspath constraints) \
 	  FLAT_VIEWS=$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT_DIR=. FLAT_CASE=$(5) LAYOUT_THREADS=4 \
 	  FLAT_TOP_FOLDER=$(6) FLAT_TOP_RUN=$(abspath $(call signoff_run_folder,$(6))) \
 	  $(LAYOUT_EXE) -exit -no_splash -threads 4 $(abspath flow/flat_timing.tcl) > flat.log 2>&1; \

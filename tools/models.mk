@@ -13,8 +13,8 @@ model_revision = $(call folder_revision,$(1))
 # They are hashed in the recipe, not named as prerequisites, so that a model never starts
 # a layout stage. A missing file stops the model instead.
 model_inputs = $(BUILD)/$(1)/final/lpm_top.odb $(BUILD)/$(1)/final/lpm_top.spef \
-  $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(part)/abstract/$(part)_$(2).lib) \
-  flow/top_models.tcl $(if $(filter $(1),$(ECO_FOLDERS)),flow/top_models_early_load.tcl) \
+  $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(call partition_folder,$(part),$(1))/abstract/$(part)_$(2).lib) \
+  flow/top_models.tcl $(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)),flow/top_models_early_load.tcl) \
   flow/setup.tcl flow/common.tcl flow/lpm_top/settings.tcl \
   $(if $(call model_revision,$(1)),flow/lpm_top/$(call model_revision,$(1)).tcl) $(SDC_lpm_top)
 
@@ -33,7 +33,7 @@ $(BUILD)/$(1)/models/$(2)/inputs.sha256: FORCE
 	$$(call update_stamp,$$@,$(call model_inputs,$(1),$(2)))
 
 $(BUILD)/$(1)/models/$(2)/lpm_top_$(2).lib: $(BUILD)/$(1)/models/$(2)/inputs.sha256
-	$$(call run_layout,lpm_top,$(BUILD)/$(1)/models/$(2),flow/top_models.tcl,$(BUILD)/$(1)/final/lpm_top.odb,$(2),,$(LAYOUT_THREADS),$(call model_revision,$(1)),$(if $(filter $(1),$(ECO_FOLDERS)),MODEL_EARLY_LOADS=1))
+	$$(call run_layout,lpm_top,$(BUILD)/$(1)/models/$(2),flow/top_models.tcl,$(BUILD)/$(1)/final/lpm_top.odb,$(2),,$(LAYOUT_THREADS),$(call model_revision,$(1)),$(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)),MODEL_EARLY_LOADS=1) BUILD_ROOT=$(call folder_root,$(1)))
 	@test -s $$@ || { echo "models: $(1) $(2) wrote no model"; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/lpm_top_$(2).lib: $(BUILD)/$(1)/models/$(2)/lpm_top_$(2).lib
@@ -61,7 +61,8 @@ handoff-models: $(foreach folder,$(TOP_FOLDERS),$(foreach corner,$(MODEL_CORNERS
 handoff-models-views: $(foreach folder,$(TOP_FOLDERS),$(foreach corner,$(MODEL_CORNERS),$(MODEL_VIEWS_DIR)/$(folder)/lpm_top_$(corner).lib))
 
 # Files that the flat timing of one folder and corner reads
-flat_inputs = $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(part)/final/$(part).v $(BUILD)/$(part)/final/$(part).spef) \
+flat_inputs = $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(call partition_folder,$(part),$(1))/final/$(part).v \
+    $(BUILD)/$(call partition_folder,$(part),$(1))/final/$(part).spef) \
   $(BUILD)/$(1)/final/lpm_top.v $(BUILD)/$(1)/final/lpm_top.spef $(BUILD)/$(1)/models/$(2)/models_$(2).sdc \
   flow/top_models_flat.tcl $(SDC_lpm_top)
 
@@ -77,7 +78,7 @@ $(BUILD)/$(1)/models/flat_$(2)/inputs.sha256: FORCE $(BUILD)/$(1)/models/$(2)/lp
 $(BUILD)/$(1)/models/flat_$(2)/ports.json: $(BUILD)/$(1)/models/flat_$(2)/inputs.sha256
 	@echo "models: flat timing of $(1) at $(2)"
 	@start=$$$$(date +%s); \
-	cd $$(@D) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
+	cd $$(@D) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(call folder_root,$(1)) \
 	  MODEL_FOLDER=$(1) MODEL_CORNER=$(2) MODEL_LOAD=$(MODEL_CHECK_LOAD) \
 	  MODEL_SDC=$(abspath $(BUILD)/$(1)/models/$(2)/models_$(2).sdc) SDC_FILE=$(abspath $(SDC_lpm_top)) \
 	  MODEL_FLAT_OUT=$$(abspath $$@).new LAYOUT_THREADS=$(LAYOUT_THREADS) \

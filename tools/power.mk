@@ -32,7 +32,7 @@ endef
 
 # Final views of a level without their suffix, the top's from the revision's folder
 # $(1) level, $(2) revision's folder
-power_views = $(BUILD_ROOT)/$(if $(filter lpm_top,$(1)),$(2),$(1))/final/$(1)
+power_views = $(call folder_root,$(2))/$(if $(filter lpm_top,$(1)),$(2),$(1))/final/$(1)
 
 # Simulate both windows and measure them
 # Each run copies the netlists and cell models into a work folder of its own, so that two
@@ -85,7 +85,7 @@ for window in load idle; do \
   echo "idle-power: $$window window simulated in $$(( $$(date +%s) - window_start )) s"; \
 done; \
 echo "idle-power: power at the typical corner"; \
-PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) CONSTRAINTS_DIR=$(abspath constraints) POWER_REPORT_DIR=. POWER_TOP_FOLDER=$(3) \
+PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(call folder_root,$(3)) CONSTRAINTS_DIR=$(abspath constraints) POWER_REPORT_DIR=. POWER_TOP_FOLDER=$(3) \
   POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_LOAD_ACTIVITY=load.saif POWER_IDLE_ACTIVITY=idle.saif \
   POWER_LOAD_NS=$$(awk "BEGIN {print $$load_end - $$load_start}") POWER_IDLE_NS=$$(awk "BEGIN {print $$idle_end - $$idle_start}") \
   LAYOUT_THREADS=$(POWER_THREADS) $(LAYOUT_EXE) -exit -no_splash -threads $(POWER_THREADS) $(abspath flow/idle_power.tcl) > power.log 2>&1; \

@@ -16,7 +16,8 @@ latest_netlist = $(or $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),$(BU
 # Each revision of the top runs through the netlists of its partitions
 SCAN_NETLISTS_lpm_class = $(call latest_netlist,lpm_class)
 SCAN_NETLISTS_lpm_update = $(call latest_netlist,lpm_update)
-scan_top_netlists = $(call latest_netlist,lpm_top,$(1)) $(call latest_netlist,lpm_class) $(call latest_netlist,lpm_update)
+scan_top_netlists = $(call latest_netlist,lpm_top,$(1)) $(call latest_netlist,lpm_class,$(call partition_folder,lpm_class,$(1))) \
+  $(call latest_netlist,lpm_update,$(call partition_folder,lpm_update,$(1)))
 
 # Clock of each chain
 SCAN_CLOCKS_lpm_class := 0=core_clk 1=core_clk

@@ -33,3 +33,19 @@ build/lpm_top_eco/synth/lpm_top.v: tools/synth.tcl constraints/lpm_top.func.sdc 
 .PHONY: synth-lpm_top_eco
 synth-lpm_top_eco: build/lpm_top_eco/synth/lpm_top.v
 	@cat build/lpm_top_eco/synth/counts.txt
+
+# Every level of the release 1.2 copy, from the manifest that make spare-source writes
+define synth_spare_level
+build/$(1)_spare/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc build/eco_spares/rtl.sha256
+	@mkdir -p $$(@D)
+	@rm -f $$@ $$(@D)/counts.txt
+	@echo "synth: $(1) of the 1.2 copy, log in $$(@D)/synth.log"
+	@(SYNTH_MANIFEST=build/eco_spares/design.json $$(GATESYN) tools/synth.tcl $(1) $$(@D); echo $$$$? > $$(@D)/synth.rc) 2>&1 | tee $$(@D)/synth.log
+	@exit $$$$(cat $$(@D)/synth.rc)
+
+.PHONY: synth-$(1)_spare
+synth-$(1)_spare: build/$(1)_spare/synth/$(1).v
+	@cat build/$(1)_spare/synth/counts.txt
+endef
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_spare_level,$(level))))
