@@ -9,6 +9,15 @@ BUILD := build
 # Release 1.1 tops, made by a functional ECO on each revision's released layout
 ECO_FOLDERS := lpm_top_eco lpm_top_short_eco
 
+# Release 1.2 levels, made by an ECO on the 1.0 partitions and on each revision's 1.1 top
+# The 1.2 tops read the 1.2 partitions, which a build root of their own holds under the
+# partitions' names.
+SPARE_PARTITION_FOLDERS := lpm_class_spare lpm_update_spare
+SPARE_TOP_FOLDERS := lpm_top_spare lpm_top_short_spare
+SPARE_ROOT := $(BUILD)/spare_root
+partition_folder = $(if $(filter $(2),$(SPARE_TOP_FOLDERS)),$(1)_spare,$(1))
+folder_root = $(if $(filter $(1),$(SPARE_TOP_FOLDERS)),$(abspath $(SPARE_ROOT)),$(BUILD_ROOT))
+
 # tool recipes
 include tools/synth.mk
 include tools/layout.mk
@@ -21,6 +30,7 @@ include tools/sim.mk
 include scripts/checks.mk
 include scripts/revisions.mk
 include scripts/eco.mk
+include scripts/spares.mk
 
 .PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff handoff
 
@@ -31,7 +41,7 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
 route: $(addprefix route-,$(LEVELS)) $(foreach revision,$(REVISIONS_lpm_top),route-lpm_top_$(revision)) \
-  $(addprefix route-,$(ECO_FOLDERS))
+  $(addprefix route-,$(ECO_FOLDERS)) route-spares
 
 # run the testbench through sign-off
 bench:
@@ -54,18 +64,19 @@ early-lpm_top: synth-lpm_top
 	signoff run signoff/lpm_top.toml --early $(BUILD)/lpm_top/synth/lpm_top.v --out $(BUILD)/signoff/early_lpm_top
 
 # test command of the project
-check: mutants eco-bench place-lpm_class equiv-lpm_class early floorplan-check revision-check-floorplan revision-check-damaged
+check: mutants eco-bench spare-bench place-lpm_class equiv-lpm_class early floorplan-check revision-check-floorplan revision-check-damaged
 
 # the project's own checks of what sign-off does not measure
 project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
   floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-lpm_top_short \
-  $(addprefix floorplan-check-,$(ECO_FOLDERS)) floorplan-check-damaged revision-check revision-check-eco revision-check-damaged \
+  $(addprefix floorplan-check-,$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)) floorplan-check-damaged \
+  revision-check revision-check-eco revision-check-spare revision-check-damaged spare-check spare-check-damaged \
   flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged \
   handoff-lef-check-damaged handoff-models-check-damaged
 
 # hand-off views of both revisions, with the abstract and the timing models checked against
 # the layout; the models are written from routed databases only
-handoff: handoff-models-check
+handoff: handoff-models-check handoff-spares
 handoff-models handoff-models-check: $(foreach folder,$(TOP_FOLDERS),route-$(folder))
 
 # layouts that the revision checks compare
@@ -80,13 +91,14 @@ signoff/%.sources.toml: $(BUILD)/%/final/lpm_top.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< --out $@
 
 # every level from a clean checkout to GDS, then sign-off of each and the project's own checks
-# The partitions' runs go side by side, then the two revisions of the top one after the
-# other, since a top's run holds about 14 GB in its own process and two of them ran this
-# machine out of memory. The tops' levels check reads the partitions' verdicts. Each run is
+# The partitions' runs go side by side, the 1.0 pair and then the 1.2 pair, then the tops
+# one after the other, since a top's run holds about 14 GB in its own process and two of
+# them ran this machine out of memory. The tops' levels check reads the partitions' verdicts. Each run is
 # judged even when another fails, and the target fails unless every run gives SIGNOFF PASS
 # and every check of the project passes.
 SIGNOFF_FLAGS :=
 SIGNOFF_PARTITIONS := lpm_class lpm_update
+SIGNOFF_SPARE_PARTITIONS := $(SPARE_PARTITION_FOLDERS)
 SIGNOFF_PARTITION_CORES := 7
 SIGNOFF_TOP_CORES := 14
 
@@ -103,10 +115,11 @@ signoff: route power-sources handoff
 	@mkdir -p $(BUILD)/signoff
 	@date +"signoff: start %F %T"
 	@$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_PARTITION_CORES))
+	@$(call run_signoff_group,$(SIGNOFF_SPARE_PARTITIONS),$(SIGNOFF_PARTITION_CORES))
 	@$(foreach folder,$(TOP_FOLDERS),$(call run_signoff_group,$(folder),$(SIGNOFF_TOP_CORES));)
 	@status=0; \
 	$(MAKE) project-checks || status=1; \
-	for config in $(SIGNOFF_PARTITIONS) $(TOP_FOLDERS); do \
+	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_SPARE_PARTITIONS) $(TOP_FOLDERS); do \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || { echo "signoff: $$config is not signed off"; status=1; }; \
 	done; \
 	date +"signoff: end %F %T"; \

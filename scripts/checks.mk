@@ -6,7 +6,7 @@ VT_STAGES := final eco detail_route global_route cts place scan_stitch synth
 # Latest netlist of a level, the top's from a revision's folder
 # A revision is built from the floorplan on, so its synthesized netlist is the base's.
 # $(1) level, $(2) revision's folder of the top
-level_folder = $(if $(filter lpm_top,$(1)),$(2),$(1))
+level_folder = $(if $(filter lpm_top,$(1)),$(2),$(call partition_folder,$(1),$(2)))
 latest_level_netlist = $(or $(firstword $(wildcard $(foreach stage,$(VT_STAGES),$(BUILD)/$(call level_folder,$(1),$(2))/$(stage)/$(1).v))),$(BUILD)/$(1)/synth/$(1).v)
 
 # SLVT share of each level and of the whole block, for one revision of the top
@@ -38,7 +38,8 @@ define ir_total_target
 ir-total-$(1):
 	@mkdir -p $(BUILD)/$(1)/checks
 	@python3 scripts/ir_total.py --top $(call signoff_run_folder,$(1))/report.json \
-	  --partition $(BUILD)/signoff/lpm_class/report.json --partition $(BUILD)/signoff/lpm_update/report.json \
+	  --partition $(BUILD)/signoff/$(call partition_folder,lpm_class,$(1))/report.json \
+	  --partition $(BUILD)/signoff/$(call partition_folder,lpm_update,$(1))/report.json \
 	  --out $(BUILD)/$(1)/checks/ir_total.txt
 endef
 

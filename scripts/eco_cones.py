@@ -127,6 +127,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--registers", required=True, help="new registers with their siblings, and changed registers")
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--named-ties", action="store_true", help="keep the netlist names of tie cells")
+    parser.add_argument("--ports", action="store_true", help="let a cone read an input port, through its buffer in the layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -198,12 +200,18 @@ def main():
 
     # name the new cells and nets, and describe each connection
     cell_names = {cell: f"{args.prefix}_cell_{index}" for index, cell in enumerate(cells)}
+    if args.named_ties:
+        for cell in cells:
+            if new.kind(cell) == "tie":
+                cell_names[cell] = cell
     net_names = {}
 
     def reference(net):
         source = new.source(net)
         if source[0] == "constant":
             raise SystemExit(f"eco_cones: constant {net} in a cone needs a tie cell")
+        if source[0] == "port" and args.ports:
+            return f"port {{{net}}}"
         if source[0] == "port":
             raise SystemExit(f"eco_cones: port {net} feeds a cone directly, past its buffer")
         cell, pin = source[1], source[2]

@@ -9,11 +9,12 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("copy", help="folder of the patched copy, relative to the project root")
+    parser.add_argument("--manifest", default="design.json", help="manifest of the copy to rewrite")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     prefix = args.copy.rstrip("/") + "/"
 
-    with open(prefix + "design.json") as handle:
+    with open(prefix + args.manifest) as handle:
         manifest = json.load(handle)
 
     # point every source of the copy at its patched file
