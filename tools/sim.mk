@@ -105,7 +105,7 @@ endef
 define xprop_sim_top
 .PHONY: xprop-sim-$(1)
 xprop-sim-$(1):
-	@$$(call xprop_command,$(BUILD)/$(1)/checks/xprop,,$(1),$$(XPROP_SOURCES_$(1)))
+	@$$(call xprop_command,$(BUILD)/$(1)/checks/xprop,$$(XPROP_ARGS_$(1)),$(1),$$(XPROP_SOURCES_$(1)))
 endef
 
 $(foreach folder,$(TOP_FOLDERS),$(eval $(call xprop_sim_top,$(folder))))
