@@ -364,7 +364,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Spare flops stand outside the chains, with every input on their group's tie cell
+set chain_flops {}
+set spare_flops 0
 foreach flop [scan_flops] {
+  if {[string match spare_g* [$flop getName]]} {
+    incr spare_flops
+    if {[dict exists $chained [$flop getId]]} {
+      lappend chain_faults "spare [$flop getName] on a chain"
+    }
+  } else {
+    lappend chain_flops $flop
+  }
+}
+foreach flop $chain_flops {
   if {![dict exists $chained [$flop getId]]} {
     incr loose
   }
@@ -372,10 +385,13 @@ foreach flop [scan_flops] {
 if {$loose} {
   lappend chain_faults "$loose scan flops on no chain"
 }
+if {$spare_flops} {
+  lappend chain_faults "($spare_flops spare flops outside the chains)"
+}
 if {[llength $SCAN_CHAINS] != [llength $expected]} {
   lappend chain_faults "settings give [llength $SCAN_CHAINS] chains"
 }
-result scan_chains [expr {![llength $chain_faults]}] \
+result scan_chains [expr {![llength [lsearch -all -inline -not -glob $chain_faults (*]]}] \
   "[llength $expected] chains expected [join $chain_faults {, }]"
 
 # Scan enable tree: every scan enable pin behind buffers, none driving more than the limit
@@ -398,7 +414,7 @@ while {[llength $nets]} {
     }
   }
 }
-set scan_flop_count [llength [scan_flops]]
+set scan_flop_count [llength $chain_flops]
 result scan_enable_tree [expr {!$wide && $reached >= $scan_flop_count}] \
   "$reached enable pins reached for $scan_flop_count scan flops, $wide nets over $SCAN_ENABLE_FANOUT loads"
 

@@ -42,5 +42,7 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE)
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE)
 exit

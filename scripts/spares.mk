@@ -210,6 +210,7 @@ SPARE_SIM_SOURCES = $(SPARE_SRC)/tb/lpm_fault_pkg.sv \
   $(addprefix $(SPARE_SRC)/,$(SIM_MACROS)) $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 $(foreach folder,$(SPARE_TOP_FOLDERS),$(eval XPROP_SOURCES_$(folder) = $$(SPARE_SIM_SOURCES)))
 $(foreach folder,$(SPARE_TOP_FOLDERS),$(eval xprop-sim-$(folder): spare-source))
+$(foreach folder,$(SPARE_TOP_FOLDERS),$(eval XPROP_ARGS_$(folder) := +id=4c504d02))
 
 # Floorplan and scan check of each 1.2 top, and the two 1.2 tops compared
 $(foreach folder,$(SPARE_TOP_FOLDERS),$(eval $(call layout_check_final,$(folder),$(call folder_revision,$(folder)))))

@@ -12,7 +12,15 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/designs/lpm_class.json b/designs/lpm_class.json
 --- a/designs/lpm_class.json
 +++ b/designs/lpm_class.json
-@@ -48,6 +48,7 @@
+@@ -33,6 +33,7 @@
+       "rtl/lpm_fifo_ram.sv",
+       "rtl/lpm_reset_sync.sv",
+       "rtl/lpm_flush.sv",
++      "rtl/lpm_revision.sv",
+       "rtl/lpm_apb_port.sv",
+       "rtl/lpm_cmd_fifo.sv",
+       "rtl/lpm_rsp_fifo.sv",
+@@ -48,6 +49,7 @@
        "rtl/lpm_merge.sv",
        "rtl/lpm_nexthop.sv",
        "rtl/lpm_top.sv",

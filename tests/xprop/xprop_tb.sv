@@ -15,6 +15,12 @@ module xprop_tb;
   localparam int INIT_EDGE_LIMIT = 3000;
   localparam int RESPONSE_TRIES = 400;
   localparam int REPORT_LIMIT = 20;
+
+  // ID of the release under test, 1.0 and 1.1 unless +id= names another
+  logic [31:0] id_expected = 32'h4c50_4d01;
+  initial begin
+    void'($value$plusargs("id=%h", id_expected));
+  end
   localparam real RUN_LIMIT_NS = 60000.0;
 
   logic core_clk = 1'b0;
@@ -363,7 +369,7 @@ module xprop_tb;
 
     // register port
     apb_read(12'h000, data, error);
-    if (data !== 32'h4c50_4d01 || error !== 1'b0) begin
+    if (data !== id_expected || error !== 1'b0) begin
       fail($sformatf("ID read gave %h pslverr %b", data, error));
     end
     apb_read(12'h004, data, error);
