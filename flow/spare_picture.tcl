@@ -37,6 +37,20 @@ if {!$spares} {
 }
 puts "spare_picture: $spares spare and tie cells, $ties revision ties"
 
+# Mark each group with a ruler under it, long enough to see at the picture's scale
+set mark [expr {40 * $::env(PICTURE_RESOLUTION)}]
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g\d+)_tie$} [$inst getName] -> group]} {
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [$box xMin]]
+    set y [expr {[ord::dbu_to_microns [$box yMin]] - $mark / 4}]
+    gui::add_ruler [expr {$x - $mark / 2}] $y [expr {$x + $mark / 2}] $y $group
+    lappend groups $group
+  }
+}
+puts "spare_picture: [llength $groups] groups marked"
+
 # Draw the whole die with the wires hidden, so that the cells show
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {

@@ -487,8 +487,14 @@ def main():
             if flop in placed:
                 failures.append(f"{plain(flop)} is on chains {placed[flop]} and {chain}")
             placed[flop] = chain
+    # Spare flops of the spare groups stand outside every chain
+    spares = {flop for flop in all_flops if plain(flop).split(".")[-1].startswith("spare_g")}
+    for flop in sorted(spares & set(placed)):
+        failures.append(f"spare flop {plain(flop)} is on chain {placed[flop]}")
+    if spares:
+        print(f"scan: {len(spares)} spare flops outside the chains")
     if not failures:
-        missing = sorted(set(all_flops) - set(placed))
+        missing = sorted(set(all_flops) - set(placed) - spares)
         if missing:
             failures.append(f"{len(missing)} scan flops are on no chain, first {plain(missing[0])}")
     print(f"scan: {len(all_flops)} scan flops in {options.top}, {len(placed)} on the chains")

@@ -246,8 +246,8 @@ handoff-spares-views: $(foreach folder,$(SPARE_FOLDERS),$(HANDOFF_DIR)/$(folder)
 	done
 
 # Picture of each 1.2 level with its spare groups and revision ties highlighted
-SPARE_PICTURE_RESOLUTION_lpm_class := 0.2
-SPARE_PICTURE_RESOLUTION_lpm_update := 0.1
+SPARE_PICTURE_RESOLUTION_lpm_class := 0.22
+SPARE_PICTURE_RESOLUTION_lpm_update := 0.14
 SPARE_PICTURE_RESOLUTION_lpm_top := 0.6
 
 define spare_picture
