@@ -31,8 +31,10 @@ set halo [ord::microns_to_dbu 2.16]
 
 # Record the released instances and nets
 set released {}
+set held {}
 foreach inst [$block getInsts] {
   dict set released [$inst getName] [$inst getPlacementStatus]
+  dict set held [$inst getName] [$inst isDoNotTouch]
 }
 set before [net_signatures]
 global_route -start_incremental
@@ -463,11 +465,14 @@ set touched [route_touched $before]
 puts "Routed $touched new or touched nets"
 lappend report "nets_routed_first $touched"
 
-# Keep repair off the released cells and the spares
-proc hold_fixed {value} {
+# Keep repair off the released cells, and give each its own dont_touch back afterwards
+# A released spare or tie keeps dont_touch through every round, so a later ECO on this
+# database leaves it as it found it.
+proc hold_fixed {hold} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::released [$inst getName]]} {
-      $inst setDoNotTouch $value
+    set name [$inst getName]
+    if {[dict exists $::released $name]} {
+      $inst setDoNotTouch [expr {$hold ? 1 : [dict get $::held $name]}]
     }
   }
 }

@@ -106,7 +106,9 @@ $(eval $(call spare_targets,lpm_class_spare,$(BUILD)/lpm_class/final/lpm_class.d
 $(eval $(call spare_targets,lpm_update_spare,$(BUILD)/lpm_update/final/lpm_update.def,$(SPARE_GROUPS_lpm_update)))
 $(eval $(call spare_layout,lpm_class_spare,lpm_class,$(BUILD)/lpm_class/final/lpm_class.odb,,,))
 $(eval $(call spare_layout,lpm_update_spare,lpm_update,$(BUILD)/lpm_update/final/lpm_update.odb,,ECO_PATCH=$(abspath $(SPARE_PATCH)),$(SPARE_PATCH)))
-$(foreach folder,$(SPARE_TOPS),$(eval $(call spare_targets,$(folder),$(BUILD)/$(spare_released_$(folder))/final/lpm_top.def,$(SPARE_GROUPS_lpm_top))))
+# Both revisions take the base's targets, so that a group of one name stands at the same
+# place in each; the short revision's core and logic stand where the base's do.
+$(foreach folder,$(SPARE_TOPS),$(eval $(call spare_targets,$(folder),$(BUILD)/lpm_top_eco/final/lpm_top.def,$(SPARE_GROUPS_lpm_top))))
 $(foreach folder,$(SPARE_TOPS),$(eval $(call spare_layout,$(folder),lpm_top,$(BUILD)/$(spare_released_$(folder))/final/lpm_top.odb,$(spare_revision_$(folder)),$(SPARE_TOP_VARIABLES),$(SPARE_TOP_INPUTS))))
 
 # Partition views of the 1.2 partitions, one timing corner per session
