@@ -327,3 +327,89 @@ entry. In the four-state run ``result_error`` is unknown until the first lookup
 reaches the merge, and ``rs_error`` is never unknown, because the result stage
 holds its outputs at zero without a valid lookup. The new flops sit on the
 gated clock of the carry registers and hold with them.
+
+Release 1.2 review
+------------------
+
+The spare cells and revision ties of release 1.2 were given, with the
+requirements, the plan, the interface and the ECO's scripts and results, to a
+reviewer who had not worked on them. The reviewer worked the cases through the
+final DEFs, the extracted parasitics and the cells' Liberty: a fix of one flop
+and three gates in the middle of a class partition, the logic cell farthest
+from a group at each level, a read of ``ID`` after a register reset and during
+a core reset, a spare that a later repair or fill step removes or connects, and
+IR drop and idle power with the spares in. The findings are S1 to S7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 9 35 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The distance limit comes from area, not from delay. A fix in the
+       middle of the class's C-D channel is 33.8 um from its nearest group,
+       and one spare gate there adds about 80 ps at SS (estimate, two wire
+       legs of 35 um on an x1 gate), against 7.7 ps of setup slack in the
+       partition.
+     - medium
+     - Not changed in 1.2. The plan states the delay of a detour, so that a
+       fix on a path with less slack than that is known to need a nearer
+       group or new base layers.
+     - Plan, section Spare cells and revision; listed as a weakness in the
+       release note
+   * - S2
+     - A repair round of the ECO scripts cleared ``dont_touch`` on every
+       released cell, so a later round on a 1.2 database would have left the
+       spares and revision ties without it.
+     - medium
+     - The 1.2 ECO script saves each released cell's ``dont_touch`` and gives
+       it back after each round. The 1.1 script, which must not change,
+       still clears it, so it must not be run on a 1.2 database.
+     - The rebuilt 1.2 databases equal the earlier ones byte for byte; no
+       run has forced a repair round yet
+   * - S3
+     - The update partition's ECO rerouted 408 nets against the estimate
+       of 400, and its copied cones hold 152 logic cells against the
+       estimate of under 150.
+     - medium
+     - The goal was set to 450 after the first count, with the count and
+       its cause (neighbours that the router moves) written in the
+       configuration and the plan. The copy of whole cones is kept, since a
+       hand-made patch of the ID term alone would need a new proof.
+     - Goals item of ``lpm_update_spare``; the miss of the first estimate is
+       listed in the release note
+   * - S4
+     - The pairs of revision bits 0, 3 and 5 stand in adjacent rows with a
+       ground rail between them, so changing those bits needs V2 and M3 as
+       well as V1 and M2.
+     - low
+     - The integration notes give the layers for each bit.
+     - Spare check, which lists each pair's position
+   * - S5
+     - The rule for connecting a spare flop named the nearest clock leaf and
+       the nearest ``scan_en`` buffer net. In the class partition the
+       nearest leaf of three groups drives only an SRAM, and the nearest
+       enable net of eight groups already has 24 loads.
+     - low
+     - The rule now takes the nearest leaf that drives registers of the same
+       branch, and keeps ``SE`` and ``SI`` on the tie unless the chains are
+       stitched again. A used spare is renamed, so that the checks count it
+       as logic.
+     - Plan and integration notes
+   * - S6
+     - The two revisions of the top placed groups of one name up to 300 um
+       apart.
+     - low
+     - Both revisions take the base's group targets. Groups of one name now
+       stand within 0.2 um of each other.
+     - Spare check of both tops
+   * - S7
+     - The plan's placed cell counts and the place of the revision ties were
+       out of date, and its measured figures lacked the spare distances.
+     - low
+     - Corrected, and the distances added.
+     - Plan, section Spare cells and revision

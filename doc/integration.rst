@@ -64,6 +64,108 @@ against the base's 10,119 (Raiatea-LPM plan, section Planned size). The
 logic, ports and pin order are held to the base's by the short revision's
 sign-off.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to every level and makes the revision byte of
+``ID`` settable in the metal layers (Raiatea-LPM plan, section Spare cells and
+revision). ``ID`` reads 0x4C504D02. It was made by an ECO on the 1.0 layouts of
+both partitions and on the 1.1 layout of each revision's top. Its hand-off
+folders are ``lpm_top_spare`` (base) and ``lpm_top_short_spare`` (short), with
+``lpm_class_spare`` and ``lpm_update_spare`` for the partitions. Take the views,
+netlists and spare tables from the same release.
+
+Nothing changes at the block's edge. The outline, pins, abstract and pin table
+of each revision equal those of 1.1, and so do the partitions' outlines, pins
+and abstracts, the SRAMs and their places, the clocks, resets, commands,
+latency and rate. Function changes only in the value of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from 1.1
+   * - ``ID``
+     - Reads 0x4C504D02. Parts of 1.0 and 1.1 both read 0x4C504D01, so
+       software that must tell them apart has to look at the default entry
+       parity behaviour, not at ``ID``.
+   * - Netlists
+     - Spare groups in every level (``spare_gNN_*`` instances, section Spare
+       cells). In the update partition the read data cones of
+       ``prdata[7:0]`` were replaced and read ``u_apb_port.u_revision``.
+   * - Scan chains
+     - Unchanged. Spares are in no chain, and the 1.1 test patterns apply.
+   * - Timing models
+     - Written from the 1.2 layouts. The spares have no timing arcs to the
+       ports.
+   * - Power
+     - Spares add leakage only, since no spare has a clock or a toggling
+       input: 0.02 uW in each class partition, 0.04 uW in the update
+       partition and under 0.01 uW in the top, at TT in sign-off's power
+       runs (r14). The idle ratio stays at 8.77% (base).
+   * - GDS, SPEF, LEF
+     - Written from the 1.2 layouts. The abstracts equal 1.1 byte for byte.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds groups of twelve spare cells, one ``SDFHx1`` flop, two
+``NAND2x1``, two ``NOR2x1``, two ``INVx1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, ``AO22x1`` and ``BUFx4``, all of regular threshold, with a
+``TIELOx1`` (``spare_gNN_tie``) that drives every input of the group on the net
+``spare_gNN_tie_net``. Outputs are open. ``spares.csv`` in each hand-off folder
+lists every spare and tie cell with its lower-left corner and orientation.
+Groups are numbered from 00 in each level. A partition's table is in the
+partition's own frame.
+
+To use a spare in a metal-only change, take the needed inputs off the group's
+tie net and wire them to the new logic, connect the output, and rename the
+cell, so that the project's checks count it as logic. Leave every input that
+the change does not use on the tie net. A spare flop needs its ``CLK`` on the
+nearest leaf net that drives registers of the same branch (not a leaf that
+drives only an SRAM) and a new check of skew and hold at the flop. Keep its
+``SE`` and ``SI`` on the tie: a place in a scan chain needs the chains stitched
+again and new test patterns. Groups of one name stand at the same place in
+both revisions of the top.
+The spares are placed ``FIXED``, and the spare logic cells carry
+``dont_touch`` in the database, so that repair and legalisation leave them in
+place. Filling a level again keeps them, because fill goes only into empty
+sites.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Each bit ``i`` of the revision is driven by
+``u_apb_port.u_revision.u_bit<i>_tie`` in ``lpm_update``, and
+``u_apb_port.u_revision.u_bit<i>_other`` of the opposite value stands next to
+it with its output open. The sixteen cells stand together beside the
+``prdata[7:0]`` registers, at the positions that
+``views/lpm_update_spare/spares.csv`` gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bit
+     - Drives in 1.2
+     - Other cell
+   * - 1
+     - ``TIEHIx1`` (output ``H``)
+     - ``TIELOx1`` (output ``L``)
+   * - 0, 2 to 7
+     - ``TIELOx1`` (output ``L``)
+     - ``TIEHIx1`` (output ``H``)
+
+To change bit ``i`` in a later metal-only release, cut the bit's net from the
+driving cell's output pin and connect it to the output pin of
+``u_bit<i>_other``, and leave the former driver's output open. Both cells keep
+their places. The pins are on M1, and the router reached them through V1 and
+M2. For bits 1, 2, 4, 6 and 7 the two cells share a row, so the change redraws
+the M2 stub and its V1 cut beside the pair. For bits 0, 3 and 5 the other cell
+stands in the next row, across a ground rail on M1 and M2, so the new
+connection also needs V2 and an M3 jumper.
+
 Release 1.1
 -----------
 

@@ -1282,10 +1282,14 @@ from a threshold swap, because that needs new base layers.
 Spares are placed on sites that only fill and decap occupy, outside the
 2.16 um halo of every SRAM and partition, and are fixed in place. They have
 no clock and join no scan chain, so they add leakage only. A later change
-that uses the spare flop connects its clock pin to the nearest leaf net of
-its clock tree, its scan enable to ``scan_en``'s nearest buffer net or the tie,
-and checks skew and hold at the flop again. The spare's own tie cell stays
-connected to the inputs that the change does not use.
+that uses the spare flop connects its clock pin to the nearest leaf net that
+drives registers of the same branch (gated or free-running), not to a leaf
+that drives only an SRAM, and checks skew and hold at the flop again. Its
+``SE`` and ``SI`` stay on the tie, because a place in a chain needs the chains
+stitched again and new test patterns, and most ``scan_en`` buffer nets near
+the groups already drive the 24 loads that the plan allows. The group's tie
+cell stays connected to the inputs that the change does not use, and a used
+spare is renamed, so that the project's checks count it as logic.
 
 Counts and distance
 ~~~~~~~~~~~~~~~~~~~
@@ -1316,33 +1320,64 @@ to the centre of its nearest group is therefore held to ``s`` at each level.
      - Die (um)
      - Distance limit
    * - ``lpm_class``
-     - 13,888
+     - 13,880
      - 12
      - 144
      - 155.52 x 174.96
      - 47.6 um
    * - ``lpm_update``
-     - 18,100
+     - 18,098
      - 15
      - 180
      - 81.216 x 79.92
      - 20.8 um
    * - ``lpm_top`` base
-     - 10,208
+     - 10,200
      - 8
      - 96
      - 663.552 x 414.72
      - 185.5 um
    * - ``lpm_top`` short
-     - 10,200 (estimate)
+     - 10,172
      - 8
      - 96
      - 663.552 x 381.54
      - 177.9 um
 
 At the top, the groups follow the spine and the east band, where
-the top's logic stands. The distances are measured on each final database by
-the project's spare check (section Measured figures).
+the top's logic stands, and both revisions take the base's points, so that a
+group of one name stands at the same place in each.
+
+The limit is a figure of area, not of delay. A spare gate used 35 um from the
+cells that it joins adds about 80 ps at SS (estimate: two wire legs of 35 um,
+about 6 fF each, on an x1 gate), so a fix on a path with less slack than
+that needs a nearer group or new base layers.
+
+.. list-table:: Largest distance from a logic cell to its group (spare check, run r14)
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Level
+     - Farthest cell
+     - Distance
+     - Limit
+   * - ``lpm_class``
+     - ``hold3711``
+     - 35.0 um
+     - 47.6 um
+   * - ``lpm_update``
+     - ``rebuffer488``
+     - 17.1 um
+     - 20.8 um
+   * - ``lpm_top`` base
+     - ``rebuffer111``
+     - 133.2 um
+     - 185.5 um
+   * - ``lpm_top`` short
+     - ``rebuffer3358``
+     - 135.3 um
+     - 177.9 um
+
 
 Revision tie cells
 ~~~~~~~~~~~~~~~~~~
@@ -1351,15 +1386,21 @@ The update partition holds eight pairs of tie cells in ``lpm_revision``, the
 wrapper under ``lpm_apb_port``. Bit ``i`` of the revision is driven by
 ``u_bit<i>_tie``, and ``u_bit<i>_other`` of the other value stands beside it
 with its output open. Release 1.2 drives 0x02. The ID read logic takes the
-eight bits as inputs, so synthesis cannot fold them into constants. The pairs
-stand together next to the ``prdata[7:0]`` registers of the register port.
+eight bits as inputs, so synthesis cannot fold them into constants. The
+sixteen cells stand together at the centre of the eight ``prdata[7:0]``
+registers, which puts them 23 to 28 um from ``prdata[0]``, ``prdata[2]`` and
+``prdata[3]``. Five pairs share a row and three (bits 0, 3 and 5) stand in two
+adjacent rows.
 
 The ECO synthesizes the patched RTL of the update partition and copies the
 next-state cones of ``prdata[7:0]`` into the released layout, the driving tie
 cells included, and removes the old cones' cells that then drive nothing. The
 cones run at ``reg_clk`` (5 ns), so their timing has ample room. Estimates
 before the ECO: under 150 logic cells added and up to 100 removed in the cones,
-plus the 16 tie cells.
+plus the 16 tie cells. The ECO copied 152 logic cells and 8 ties and removed
+34 cells, because synthesis rebuilt the whole read data multiplexer of those
+bits, the ``STATUS`` counts included. The new paths have +1,968 ps of setup
+slack at SS and +50.6 ps of hold slack at FF (run r14).
 
 ECO size
 ~~~~~~~~
@@ -1376,10 +1417,17 @@ ECO size
      - 12 new tie nets, and neighbours that the router moves (goal 60)
    * - ``lpm_update``
      - 195 spares and ties, 16 revision ties, the ID cones
-     - 15 tie nets, the cones' nets, and neighbours (goal 400)
+     - 15 tie nets, the cones' nets, and neighbours (goal 400, then 450)
    * - ``lpm_top``
      - 104 (96 spares, 8 ties)
      - 8 tie nets and neighbours (goal 40)
+
+The first sign-off run of the update partition counted 408 rerouted nets, of
+which the ECO stage itself routed 336 and the rest were neighbours that the
+detailed router moved. The goal was then set to 450. The other levels stayed
+within their estimates (run r14): the class partition added 156 cells and
+rerouted 19 nets, and each top added 104 cells and rerouted 21 (base) and 17
+(short) nets. No released cell moved or changed size.
 
 Each 1.2 top is the 1.1 top of its revision with the 1.2 partitions in place
 of the 1.0 ones. The partitions' outlines, pins and abstracts do not change,

@@ -371,3 +371,83 @@ Mutants the ports cannot show
   position. It needs three inverted bits, and ``WRITE_RECORD`` inverts at most
   two, as in release 1.0. The fault package plants bits only in the default
   table macro.
+
+Release 1.2: identification
+---------------------------
+
+Release 1.2 changes only the value of ``ID``, which reads 0x4C504D02
+(Raiatea-LPM interface, section Identification). Its bench is the bench above
+with the patches of both releases applied to a copy of the sources, which
+``make spare-source`` builds and ``make spare-bench`` runs through sign-off.
+Every ``ID`` read is compared with 0x4C504D02 as written in the bench, not
+with the constant of the RTL package, so a wrong revision byte in the RTL
+fails the run. The bench has twelve runs at most, so the ``revision`` run
+takes the place of the second random seed and keeps its random mix. You select
+it with ``+test=revision +seed=2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Moment
+     - Run
+     - What is checked
+   * - After the power-on resets
+     - ``revision``, ``macros``
+     - ``ID`` at byte offsets 0 to 3. A write at each offset completes with
+       ``reg_pslverr`` high, and ``ID`` reads the same afterwards. The
+       unlisted addresses one address bit away from ``ID`` return zero with
+       ``reg_pslverr``.
+   * - First access after a register reset
+     - ``revision``
+     - An access held through a first reset gives the edge at which the port
+       serves again. The same reset is repeated, and an ``ID`` read starts in
+       that cycle and must complete without a wait state. This is done with
+       the port idle, and again with 16 searches waiting and a lookup in
+       every cycle. Counter 0 then gives the number of searches that ran.
+   * - During the flush
+     - ``revision``, ``reg_reset``
+     - ``ID`` after every ``STATUS`` read that shows flush busy, then
+       ``CMD0`` to ``CMD3`` read zero.
+   * - Core reset
+     - ``revision``, ``core_reset``
+     - ``ID`` while ``core_rst_n`` is held low (600 and 2,400 cycles), after
+       each refused push, through the flush and the initialisation, in the
+       first access after ``lk_ready`` rises, and once ``STATUS`` shows the
+       core ready.
+   * - Beside the other registers
+     - ``revision``, ``random``
+     - After each command of the random mix, ``ID`` is read next to a
+       ``CMD`` read-back, a ``STATUS`` read, an ``RSP0`` read checked against
+       the oldest response, or a refused write to ``ID`` and a refused read of
+       ``PUSH``. About half of all pops read ``ID`` between ``RSP0`` and
+       ``RSP1``. After each drain, ``STATUS`` must settle to core ready, no
+       flush, 32 free places and no response.
+
+A transfer held through a register reset is still not judged. The first
+access after the reset is taken as the one whose setup phase falls in the
+first cycle in which the port serves again.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares add no function, so the bench cannot see them. ``make spare-check``
+reads each 1.2 level's final DEF and fails when a group's mix differs from the
+plan's, an input of a spare floats or sits on another net than its group's tie,
+an output drives a load, a spare is not fixed or stands inside a macro's or
+partition's 2.16 um halo, the farthest logic cell lies beyond the level's
+distance limit, or a revision tie pair drives the wrong value, drives nothing,
+has its other cell connected or stands apart from the other pairs.
+``make spare-check-damaged`` runs it on two damaged copies of the update
+partition, one with a group removed, a spare input floated and the tie of
+revision bit 1 swapped, and one with every group moved into a corner, and
+fails unless the check names each fault. The floorplan check counts the spare
+flops apart from the scan chains and fails if a chain reaches one.
+
+Mutants of the 1.2 copy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant run of the 1.2 top (run r14) caught 27 of 30 mutants and 19 of 20
+control mutants. The survivors are those listed in the section above. One
+mutant fell in the register port and was caught. None fell in
+``lpm_revision``, whose tie cells carry no logic that a mutant could change.

@@ -179,6 +179,16 @@ record beside it has the report lines, the diagnosis and the fix.
      - drc pass, 0 router violations
      - 83,737 / 83,710 / 83,818 / 83,790 cells
 
+   * - `r14 <r14_spares.rst>`_ spare cells and revision ties by ECO on every level, whole sign-off of the four 1.2 levels
+     - ``fce8bae``
+     - ECO on the released databases of every level, four SIGNOFF PASS, project checks pass
+     - +7.6 / +16.1 / +77.2 / +108.7
+     - 0
+     - +5.9 / +5.6 / +12.7 / +11.7
+     - not reported
+     - drc pass, 0 router violations
+     - 156 / 363 / 104 / 104 cells added
+
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.
 

@@ -17,6 +17,24 @@ lpm_class,setup_slack_ns,0.007588
 lpm_class,synth_cells,10823
 lpm_class,timed_endpoints,14418
 lpm_class,wire_length_um,171236
+lpm_class_spare,bench_idle_end_ns,17025
+lpm_class_spare,bench_idle_start_ns,14977
+lpm_class_spare,bench_latency_cycles,12
+lpm_class_spare,bench_load_end_ns,14707.5
+lpm_class_spare,bench_load_start_ns,6515.5
+lpm_class_spare,bench_lookup_mps,875
+lpm_class_spare,cell_area_um2,2234.25
+lpm_class_spare,core_area_um2,19350.6
+lpm_class_spare,die_area_um2,27209.8
+lpm_class_spare,excepted_endpoints,0
+lpm_class_spare,exceptions,2
+lpm_class_spare,hold_slack_ns,0.005927
+lpm_class_spare,period_ns,1
+lpm_class_spare,power_mw,32.3863
+lpm_class_spare,setup_slack_ns,0.007588
+lpm_class_spare,synth_cells,10823
+lpm_class_spare,timed_endpoints,14418
+lpm_class_spare,wire_length_um,171324
 lpm_top,bench_idle_end_ns,17025
 lpm_top,bench_idle_start_ns,14977
 lpm_top,bench_latency_cycles,12
@@ -93,6 +111,44 @@ lpm_top_short_eco,setup_slack_ns,0.108683
 lpm_top_short_eco,synth_cells,3968
 lpm_top_short_eco,timed_endpoints,8418
 lpm_top_short_eco,wire_length_um,342996
+lpm_top_short_spare,bench_idle_end_ns,17025
+lpm_top_short_spare,bench_idle_start_ns,14977
+lpm_top_short_spare,bench_latency_cycles,12
+lpm_top_short_spare,bench_load_end_ns,14707.5
+lpm_top_short_spare,bench_load_start_ns,6515.5
+lpm_top_short_spare,bench_lookup_mps,875
+lpm_top_short_spare,cell_area_um2,1254.23
+lpm_top_short_spare,core_area_um2,246520
+lpm_top_short_spare,die_area_um2,253172
+lpm_top_short_spare,excepted_endpoints,8
+lpm_top_short_spare,exceptions,6
+lpm_top_short_spare,hold_slack_ns,0.011689
+lpm_top_short_spare,max_delays_ns,1
+lpm_top_short_spare,period_ns,1
+lpm_top_short_spare,power_mw,156.848
+lpm_top_short_spare,setup_slack_ns,0.108683
+lpm_top_short_spare,synth_cells,3968
+lpm_top_short_spare,timed_endpoints,8418
+lpm_top_short_spare,wire_length_um,343054
+lpm_top_spare,bench_idle_end_ns,17025
+lpm_top_spare,bench_idle_start_ns,14977
+lpm_top_spare,bench_latency_cycles,12
+lpm_top_spare,bench_load_end_ns,14707.5
+lpm_top_spare,bench_load_start_ns,6515.5
+lpm_top_spare,bench_lookup_mps,875
+lpm_top_spare,cell_area_um2,1253.41
+lpm_top_spare,core_area_um2,246520
+lpm_top_spare,die_area_um2,275188
+lpm_top_spare,excepted_endpoints,8
+lpm_top_spare,exceptions,6
+lpm_top_spare,hold_slack_ns,0.01268
+lpm_top_spare,max_delays_ns,1
+lpm_top_spare,period_ns,1
+lpm_top_spare,power_mw,156.827
+lpm_top_spare,setup_slack_ns,0.077185
+lpm_top_spare,synth_cells,3968
+lpm_top_spare,timed_endpoints,8418
+lpm_top_spare,wire_length_um,344947
 lpm_update,bench_idle_end_ns,17025
 lpm_update,bench_idle_start_ns,14977
 lpm_update,bench_latency_cycles,12
@@ -112,3 +168,22 @@ lpm_update,setup_slack_ns,0.015951
 lpm_update,synth_cells,15370
 lpm_update,timed_endpoints,15404
 lpm_update,wire_length_um,110411
+lpm_update_spare,bench_idle_end_ns,17025
+lpm_update_spare,bench_idle_start_ns,14977
+lpm_update_spare,bench_latency_cycles,12
+lpm_update_spare,bench_load_end_ns,14707.5
+lpm_update_spare,bench_load_start_ns,6515.5
+lpm_update_spare,bench_lookup_mps,875
+lpm_update_spare,cell_area_um2,2802.14
+lpm_update_spare,core_area_um2,5813.34
+lpm_update_spare,die_area_um2,6490.78
+lpm_update_spare,excepted_endpoints,128
+lpm_update_spare,exceptions,14
+lpm_update_spare,hold_slack_ns,0.005643
+lpm_update_spare,max_delays_ns,1
+lpm_update_spare,period_ns,1
+lpm_update_spare,power_mw,9.17528
+lpm_update_spare,setup_slack_ns,0.016105
+lpm_update_spare,synth_cells,15512
+lpm_update_spare,timed_endpoints,15404
+lpm_update_spare,wire_length_um,111588

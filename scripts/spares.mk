@@ -249,7 +249,7 @@ handoff-spares-views: $(foreach folder,$(SPARE_FOLDERS),$(HANDOFF_DIR)/$(folder)
 
 # Picture of each 1.2 level with its spare groups and revision ties highlighted
 SPARE_PICTURE_RESOLUTION_lpm_class := 0.22
-SPARE_PICTURE_RESOLUTION_lpm_update := 0.14
+SPARE_PICTURE_RESOLUTION_lpm_update := 0.2
 SPARE_PICTURE_RESOLUTION_lpm_top := 0.6
 
 define spare_picture

@@ -16,10 +16,44 @@ revision takes 8% of the base height off the north edge (663.552 x 381.54 um)
 for a DPU floorplan that needs that strip. How to integrate either one is
 described in [doc/integration.rst](doc/integration.rst).
 
-Release 1.1 adds an even parity bit to each default entry and reports its
-errors on `rs_error`. It was made by a functional ECO on the signed-off 1.0
-layout of each revision, and leaves the pins, outline, partitions, latency and
-rate of 1.0 as they are.
+Release 1.2 adds groups of spare cells to every level, so that a later fix
+can be made in the metal layers alone, and reads the revision byte of `ID`
+from tie cells that a metal change can swap: `ID` reads 0x4C504D02. It was
+made by an ECO on the signed-off 1.0 partitions and the 1.1 top of each
+revision. Release 1.1 added an even parity bit to each default entry and
+reports its errors on `rs_error`. Neither changes the pins, outline,
+partitions' places, latency or rate of 1.0.
+
+## Release 1.2
+
+All four 1.2 levels passed whole sign-off runs on this machine (r14):
+`lpm_class_spare`, `lpm_update_spare` and both 1.2 tops gave **SIGNOFF PASS**,
+with equivalence to the resynthesized netlists, the 1.2 testbench and its
+mutants, the frozen released placement, pins and clock tree, the ECO's size
+goals, DRC, LVS, timing and the levels among them. The project's checks passed
+on both 1.2 tops, and the spare check on all four levels. The 1.2 views, with a
+spare cell table for each level, stand in `views/*_spare/`, and what changes
+for integration is in [doc/integration.rst](doc/integration.rst), section
+Release 1.2. The release run of `make signoff` from a clean checkout is
+recorded in [runs/](runs/index.rst) once it has run.
+
+The figures of 1.2 come from r14, on the tree of `fce8bae`. Only what the ECO
+can move is listed; everything else is as in 1.1 and 1.0 below.
+
+| Target (specification) | Limit | Base 1.2 | Short 1.2 | Run |
+| --- | --- | --- | --- | --- |
+| Core clock at SS | 1.0 GHz | top +77.2 ps (1.1: +77.2), class +7.6 ps, update +16.1 ps | top +108.7 ps (1.1: +108.7) | r14 |
+| Hold at FF | 10 ps uncertainty | top +12.7 ps (1.1: +12.7), class +5.9 ps, update +5.6 ps | top +11.7 ps (1.1: +11.3) | r14 |
+| Flat timing, whole block | 1.0 GHz at SS, hold at FF | setup +68.4 ps, hold +5.9 ps, shift +799.4 ps and +5.9 ps | setup +68.4 ps, hold +5.9 ps, shift +799.4 ps and +5.9 ps | r14 |
+| Clock insertion delay and skew, flat | 595 ps, 100 ps | `core_clk` 314.3 to 343.4 ps, skew 29.1 ps | 313.9 to 353.7 ps, 39.7 ps | r14 |
+| Static IR drop with the worst partition | 3% per rail | 2.126% (VDD), 2.170% (VSS) | 2.126%, 2.170% | r14 |
+| Idle standard-cell power | 15% of full load | 8.77% (3.543 of 40.420 mW) | 8.80% (3.556 of 40.430 mW) | r14 |
+| `ID` | 0x4C504D02 in 1.2 | read as 0x4C504D02 after power-on, after each reset and through a core reset | same bench | r14 |
+| Spare cells | about 1% of each level, groups within the plan's distance | 144 per class (12 groups), 180 in the update partition (15), 96 in the top (8) | 96 in the top (8) | r14 |
+| Largest distance from a logic cell to a group | 47.6, 20.8, 185.5 um (short 177.9 um) | class 35.0 um, update 17.1 um, top 133.2 um | top 135.3 um | r14 |
+| ECO size | own estimate | class 156 added, 19 nets; update 363 added, 34 removed, 408 nets (estimate 400, goal then 450); top 104 added, 21 nets; nothing moved | top 104 added, 17 nets | r14 |
+| SLVT share | at most 32% | 9.14% in total | 9.14% | r14 |
+| Top's whole sign-off run | none | 21 min 59 s, 14.98 GB in the largest process | 20 min 9 s, 13.94 GB | r14 |
 
 ## Release 1.1
 
@@ -144,21 +178,23 @@ folder.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | The test command: testbench, coverage and mutants through sign-off, the 1.1 testbench on the patched copy, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check, the comparison of the two revisions' floorplans, and the failing case of each check |
+| `make check` | The test command: testbench, coverage and mutants through sign-off, the 1.1 and 1.2 testbenches on their patched copies, every level placed, equivalence of the placed class netlist with the RTL, early sign-off of every level, the floorplan check, the comparison of the two revisions' floorplans, and the failing case of each check |
 | `make eco-source`, `make eco-bench` | The patched copy of release 1.1 under `build/eco/src`, and its testbench through sign-off |
+| `make spare-source`, `make spare-bench` | The patched copy of release 1.2 under `build/eco_spares/src`, and its testbench through sign-off |
+| `make route-spares`, `make spare-check` | The 1.2 ECO of every level to GDS, and the spare check of each 1.2 level |
 | `make synth` | Synthesis of every level |
 | `make place` | Every level from floorplan to placed timing |
-| `make` | Every level and both revisions of the top to GDS, both revisions of 1.1 by ECO, and the hand-off views of all four tops |
-| `make route` | Every level, both revisions of the top and both ECO tops of 1.1 to GDS |
-| `make signoff` | Everything that `make` builds, the whole sign-off run of each level, of both 1.0 tops and of both 1.1 tops, and the project's own checks of all four tops; 1 hour 54 minutes on this machine (r13). `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | The hand-off views of both revisions of 1.0 and 1.1 under `build/handoff/`, with the abstract and the timing models checked against the layout |
+| `make` | Every level and both revisions of the top to GDS, both revisions of 1.1 and every level of 1.2 by ECO, and the hand-off views of all six tops and the 1.2 partitions |
+| `make route` | Every level, both revisions of the top, both ECO tops of 1.1 and every level of 1.2 to GDS |
+| `make signoff` | Everything that `make` builds, the whole sign-off run of each level of 1.0 and 1.2 and of all six tops, and the project's own checks of all six tops and the spare checks; 1 hour 54 minutes for 1.0 and 1.1 alone (r13). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | The hand-off views of both revisions of 1.0, 1.1 and 1.2 and of the 1.2 partitions under `build/handoff/`, with the abstract and the timing models checked against the layout |
 | `make model-load-probe` | The timing models of every top against flat timing behind the constraints' driver, with the lumped-load term split out (r11) |
-| `make project-checks` | For both revisions of 1.0 and 1.1: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
+| `make project-checks` | For both revisions of 1.0, 1.1 and 1.2: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions of each release; the spare check of every 1.2 level; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
 
 ## Documents
 
 - [doc/integration.rst](doc/integration.rst): how to integrate either revision into the DPU
-- [doc/release.rst](doc/release.rst): the release notes of 1.1 and 1.0
+- [doc/release.rst](doc/release.rst): the release notes of 1.1 and 1.0, and of 1.2 once its release run has been recorded
 - [doc/plan.rst](doc/plan.rst): the specification of the implementation, with floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, commands and responses
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
