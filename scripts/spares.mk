@@ -153,9 +153,11 @@ endef
 $(foreach part,$(SPARE_PARTITIONS),$(eval $(call spare_gds,$(part)_spare,$(part))))
 $(foreach folder,$(SPARE_TOPS),$(eval $(call spare_gds,$(folder),lpm_top)))
 
+# Every level of 1.2 to GDS, with the synthesized netlists that its sign-off compares
 .PHONY: route-spares
 route-spares: $(addprefix route-,$(addsuffix _spare,$(SPARE_PARTITIONS)) $(SPARE_TOPS)) \
-  $(foreach part,$(SPARE_PARTITIONS),$(BUILD)/$(part)_spare/abstract/$(part).lef)
+  $(foreach part,$(SPARE_PARTITIONS),$(BUILD)/$(part)_spare/abstract/$(part).lef) \
+  $(foreach level,$(SYNTH_LEVELS),$(BUILD)/$(level)_spare/synth/$(level).v)
 
 # Spare check of each 1.2 level: groups, ties, keep-outs, the farthest logic cell and, in the
 # update partition, the revision tie pairs
