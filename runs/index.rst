@@ -189,6 +189,16 @@ record beside it has the report lines, the diagnosis and the fix.
      - drc pass, 0 router violations
      - 156 / 363 / 104 / 104 cells added
 
+   * - `r15 <r15_release.rst>`_ release run of 1.2, ``make signoff`` with the release bars
+     - ``7cf4024``
+     - every level of 1.0 and 1.2 and all six tops SIGNOFF PASS, project checks pass
+     - +7.6 / +16.0 / +7.6 / +16.1 / +77.2 / +108.7 (1.0, 1.1 and 1.2 tops)
+     - 0
+     - +5.9 / +4.9 / +5.9 / +5.6 / +12.7 / +11.7
+     - not reported
+     - drc pass, 0 router violations
+     - 156 / 355 / 104 / 104 cells added by the 1.2 ECO
+
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.
 

@@ -26,19 +26,35 @@ partitions' places, latency or rate of 1.0.
 
 ## Release 1.2
 
-All four 1.2 levels passed whole sign-off runs on this machine (r14):
-`lpm_class_spare`, `lpm_update_spare` and both 1.2 tops gave **SIGNOFF PASS**,
-with equivalence to the resynthesized netlists, the 1.2 testbench and its
-mutants, the frozen released placement, pins and clock tree, the ECO's size
-goals, DRC, LVS, timing and the levels among them. The project's checks passed
-on both 1.2 tops, and the spare check on all four levels. The 1.2 views, with a
-spare cell table for each level, stand in `views/*_spare/`, and what changes
-for integration is in [doc/integration.rst](doc/integration.rst), section
-Release 1.2. The release run of `make signoff` from a clean checkout is
-recorded in [runs/](runs/index.rst) once it has run.
+All four 1.2 levels are **signed off**. Release 1.2 is commit `7cf4024`.
+`make signoff` with the release bars passed on a clean checkout of it (r15):
+every level of 1.0 and 1.2 and all six tops (1.0, 1.1 and 1.2 of both
+revisions) gave **SIGNOFF PASS**, and the project's own checks passed for all
+six tops, with the spare check of every 1.2 level, in 2 hours 46 minutes. See
+the [release note](doc/release.rst). Nothing is left in
+[signoff/pending](signoff/pending).
 
-The figures of 1.2 come from r14, on the tree of `fce8bae`. Only what the ECO
-can move is listed; everything else is as in 1.1 and 1.0 below.
+- `lpm_class_spare` and `lpm_update_spare` gave **SIGNOFF PASS** with 31
+  checks passed, and `lpm_top_spare` and `lpm_top_short_spare` with 32, among
+  them equivalence with the resynthesized netlists, the 1.2 testbench and its
+  mutants, the frozen released ports, pins, pin order, outline, placement and
+  clock tree, the ECO's size goals, DRC, LVS, timing, levels, rebuilt views and
+  the record (r15).
+- The project's checks passed on both 1.2 tops: flat timing at SS and FF in
+  both modes, skew and insertion delay, IR with the worst partition, idle
+  ratio, scan shift through all ten chains, four-state simulation with `ID`
+  0x4C504D02, SLVT share, the floorplan check, the comparison of the two 1.2
+  tops, and the spare check of all four 1.2 levels (r15).
+- The 1.2 views, with a spare cell table for each level, stand in
+  `views/*_spare/`, and what changes for integration is in
+  [doc/integration.rst](doc/integration.rst), section Release 1.2.
+- Known limits, among them the area-based distance of the groups and the
+  first miss of the update partition's nets estimate, are listed in the
+  release note.
+
+The figures of 1.2 come from r14, on the tree of `fce8bae`, and the release
+run r15 of `7cf4024` gave the same. Only what the ECO can move is listed;
+everything else is as in 1.1 and 1.0 below.
 
 | Target (specification) | Limit | Base 1.2 | Short 1.2 | Run |
 | --- | --- | --- | --- | --- |
@@ -54,6 +70,7 @@ can move is listed; everything else is as in 1.1 and 1.0 below.
 | ECO size | own estimate | class 156 added, 19 nets; update 363 added, 34 removed, 408 nets (estimate 400, goal then 450); top 104 added, 21 nets; nothing moved | top 104 added, 17 nets | r14 |
 | SLVT share | at most 32% | 9.14% in total | 9.14% | r14 |
 | Top's whole sign-off run | none | 21 min 59 s, 14.98 GB in the largest process | 20 min 9 s, 13.94 GB | r14 |
+| `make signoff`, every level of 1.0 and 1.2 and all six tops | 5 hours | 2 hours 46 minutes, at most 27.6 GB in use | in the same run | r15 |
 
 ## Release 1.1
 
@@ -186,7 +203,7 @@ folder.
 | `make place` | Every level from floorplan to placed timing |
 | `make` | Every level and both revisions of the top to GDS, both revisions of 1.1 and every level of 1.2 by ECO, and the hand-off views of all six tops and the 1.2 partitions |
 | `make route` | Every level, both revisions of the top, both ECO tops of 1.1 and every level of 1.2 to GDS |
-| `make signoff` | Everything that `make` builds, the whole sign-off run of each level of 1.0 and 1.2 and of all six tops, and the project's own checks of all six tops and the spare checks; 1 hour 54 minutes for 1.0 and 1.1 alone (r13). `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | Everything that `make` builds, the whole sign-off run of each level of 1.0 and 1.2 and of all six tops, and the project's own checks of all six tops and the spare checks; 2 hours 46 minutes on this machine (r15). `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | The hand-off views of both revisions of 1.0, 1.1 and 1.2 and of the 1.2 partitions under `build/handoff/`, with the abstract and the timing models checked against the layout |
 | `make model-load-probe` | The timing models of every top against flat timing behind the constraints' driver, with the lumped-load term split out (r11) |
 | `make project-checks` | For both revisions of 1.0, 1.1 and 1.2: scan shift simulation, four-state simulation, SLVT share, floorplan checks, flat timing with the clock budgets, the levels' IR drop per rail and the idle power ratio; the comparison of the two routed revisions of each release; the spare check of every 1.2 level; each with its failing case, and the failing cases of the hand-off checks. Run it after the sign-off runs, whose views and reports it reads |
@@ -194,7 +211,7 @@ folder.
 ## Documents
 
 - [doc/integration.rst](doc/integration.rst): how to integrate either revision into the DPU
-- [doc/release.rst](doc/release.rst): the release notes of 1.1 and 1.0, and of 1.2 once its release run has been recorded
+- [doc/release.rst](doc/release.rst): the release notes of 1.2, 1.1 and 1.0
 - [doc/plan.rst](doc/plan.rst): the specification of the implementation, with floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers, commands and responses
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
