@@ -195,12 +195,13 @@ complete with ``reg_pslverr`` high, return zero and change nothing.
    * - 0x000
      - ``ID``
      - R
-     - 0x4C504D02 from release 1.2 (section Identification)
+     - 0x4C504D03 from release 1.3 (section Identification)
    * - 0x004
      - ``STATUS``
      - R
      - ``[0]`` core ready, ``[1]`` flush busy, ``[2]`` command FIFO cannot
-       take a command, ``[3]`` response FIFO empty, ``[13:8]`` free command
+       take a command, ``[3]`` response FIFO empty, ``[4]`` write error
+       (from release 1.3, section Write errors), ``[13:8]`` free command
        places (0 to 32), ``[22:16]`` responses waiting (0 to 64)
    * - 0x010 to 0x01C
      - ``CMD0`` to ``CMD3``
@@ -240,7 +241,10 @@ revision.
      - Reports default entry parity errors, but reads the same as 1.0
    * - 1.2
      - 0x4C504D02
-     -
+     - Adds spare cells; function as in 1.1
+   * - 1.3
+     - 0x4C504D03
+     - Adds the write-error flag ``STATUS[4]``
 
 Each revision bit is driven by a tie cell, so a later change in the metal
 layers alone can give a part another revision. A read of ``ID`` returns the
@@ -267,6 +271,53 @@ The register side learns of a core reset through synchronisers. A push that
 completes up to 30 ns after ``core_rst_n`` falls can therefore still complete
 without ``reg_pslverr``. Such a command is dropped by the flush and produces no
 response.
+
+Write errors
+~~~~~~~~~~~~
+
+From release 1.3, ``STATUS[4]`` is a sticky flag that records a refused write.
+It is set by the completion of every write access with ``reg_pslverr`` high:
+a refused push, and a write to ``ID``, ``STATUS``, ``RSP0``, ``RSP1`` or an
+unlisted address. Reads never set it, including reads that complete with
+``reg_pslverr`` high. A read of ``STATUS`` returns the flag and clears it, so
+each set is reported by exactly one read. In releases 1.0 to 1.2 the bit
+reads 0.
+
+Use the flag where the bus between you and the block cannot return
+``reg_pslverr`` to software, for example behind a bridge that posts writes.
+Read ``STATUS`` after a sequence of pushes: a 1 means that at least one write
+since the previous ``STATUS`` read was refused, though not which one.
+
+The cases in which a set, a clear and a reset meet are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Flag
+   * - A refused write, then at once a read of ``STATUS``
+     - The read returns 1 and clears the flag. A second read returns 0.
+   * - A read of ``STATUS`` with the flag clear
+     - Returns 0. A refused write after it sets the flag for the next read.
+   * - Register reset
+     - Clears the flag. It reads 0 in the first access after the reset ends.
+   * - A write access that waits through a register reset and then completes
+       with ``reg_pslverr`` high
+     - The reset clears the flag, and the completion after the reset sets it.
+   * - A refused write that completes in the first cycle after the register
+       reset ends
+     - Sets the flag.
+   * - A read of ``STATUS`` that waits through a register reset
+     - Returns 0, because the reset clears the flag before the read
+       completes.
+   * - Core reset, initialisation or flush
+     - Do not change the flag. Pushes refused in that time set it.
+   * - A push that completes up to 30 ns after ``core_rst_n`` falls without
+       ``reg_pslverr``
+     - Does not set the flag, although the flush drops the command (section
+       Register port). Software that resets the core must assume that pushes
+       made around the reset are lost.
 
 Commands
 --------

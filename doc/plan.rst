@@ -1288,8 +1288,10 @@ that drives only an SRAM, and checks skew and hold at the flop again. Its
 ``SE`` and ``SI`` stay on the tie, because a place in a chain needs the chains
 stitched again and new test patterns, and most ``scan_en`` buffer nets near
 the groups already drive the 24 loads that the plan allows. The group's tie
-cell stays connected to the inputs that the change does not use, and a used
-spare is renamed, so that the project's checks count it as logic.
+cell stays connected to the inputs that the change does not use. A used spare
+keeps its name, because renaming a cell would change the netlist of the base
+layers. The change's connection table lists it, and the spare check counts it
+as used.
 
 Counts and distance
 ~~~~~~~~~~~~~~~~~~~
@@ -1432,6 +1434,166 @@ rerouted 19 nets, and each top added 104 cells and rerouted 21 (base) and 17
 Each 1.2 top is the 1.1 top of its revision with the 1.2 partitions in place
 of the 1.0 ones. The partitions' outlines, pins and abstracts do not change,
 so the top's wiring to them stays as routed.
+
+Write-error flag
+----------------
+
+Release 1.3 adds the sticky write-error flag ``STATUS[4]`` and reads
+0x4C504D03 from ``ID`` (Raiatea-LPM interface, sections Write errors and
+Identification). It is a change of the update partition's metal layers alone,
+made on the 1.2 database: spare cells are wired up and the revision tie of bit
+0 is swapped. No cell is added, removed, moved or resized, fill and decap stay,
+and the partition's ports, pins and outline are those of 1.2. The two 1.3 tops
+are the 1.2 tops with the 1.3 update partition in place, and their own layout
+does not change.
+
+Logic
+~~~~~
+
+The flag is a register in ``lpm_apb_port``. It is set at the edge that
+completes a write with ``reg_pslverr`` high, and cleared at the edge that
+takes the read data of a ``STATUS`` read, which is the edge before the read
+completes. Nothing else can complete between those two edges, so a read
+returns the flag and a set is never lost. The register reset clears it through
+``ready``, which is the complement of the register reset and comes from a flop
+of its own.
+
+.. code-block:: text
+
+   set       = access & pwrite & pslverr
+   hold      = write_error & ~status_read
+   next      = ready & (set | hold)
+   prdata[4] = old next state | status_read & write_error
+
+``status_read`` is ``psel & ~access & ~pwrite`` with the ``STATUS`` word
+address, the same term that already selects ``STATUS`` bits 0 to 3 into
+``prdata``. The 1.2 netlist carries every input of these equations on a net
+of its own.
+
+.. list-table:: Nets of the 1.2 update partition that the change reads
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Net
+     - Function
+     - Driver
+   * - ``revision_net_84``
+     - ``access`` (``psel & penable & ready``)
+     - ``revision_cell_4``, AND3
+   * - ``port_net_441277``
+     - ``reg_pwrite``, buffered
+     - ``port_buffer_441277``
+   * - ``_03648_``
+     - ``pslverr``, inverted
+     - ``QN`` of ``u_apb_port.pslverr``
+   * - ``revision_net_37``
+     - ``status_read``
+     - ``revision_cell_16``, AND5
+   * - ``revision_net_7``
+     - ``ready``
+     - ``revision_cell_67``, inverter on ``u_reg_reset.ready``
+   * - ``revision_net_160``
+     - next state of ``prdata[4]`` in 1.2
+     - ``revision_cell_132``, OR3
+
+Spares and wiring
+~~~~~~~~~~~~~~~~~
+
+The access decode stands near (52, 74) um and ``prdata[4]`` near (28, 77) um.
+Group ``spare_g13`` at (54, 67) um is within 11 um of every net that the flag
+reads, and group ``spare_g04`` at (24, 67) um is within 14 um of
+``prdata[4]`` and its OR3. The flag and its next state use ``spare_g13``, and
+the OR into ``prdata[4]`` uses ``spare_g04``, so that a single wire of about
+30 um crosses between them.
+
+.. list-table:: Spare cells used
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cell
+     - Function
+   * - ``spare_g13_nand2_0``
+     - ``~(access & pwrite)``
+   * - ``spare_g13_nor2_0``
+     - ``set``
+   * - ``spare_g13_nor2_1``
+     - ``hold``, from the flop's ``QN``
+   * - ``spare_g13_oai21_0``
+     - ``~next``, with ``ready`` on ``B``
+   * - ``spare_g13_inv_0``
+     - ``next`` into the flop's ``D``
+   * - ``spare_g13_flop_0``
+     - the flag; ``QN`` is ``~write_error``
+   * - ``spare_g13_inv_1``
+     - ``write_error``
+   * - ``spare_g13_nand2_1``
+     - ``~(status_read & write_error)``, the crossing wire
+   * - ``spare_g04_inv_0``
+     - ``status_read & write_error``
+   * - ``spare_g04_ao22_0``
+     - new next state of ``prdata[4]``, with the 1.2 next state on both ``A``
+       pins and the flag term on both ``B`` pins
+
+Eight of the twelve cells of ``spare_g13`` and two of ``spare_g04`` are used.
+The rest, and the flop's ``SE`` and ``SI``, stay on their groups' tie nets.
+The connections are listed in the change's connection table, which the ECO
+reads.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+``reg_clk`` has no clock gate in the update partition, so every leaf of its
+tree runs while accesses run. The flop's ``CLK`` joins
+``clknet_leaf_5_reg_clk``, whose buffer stands 2 um from the flop and which
+drives 32 flops of the register port. A 33rd sink this near the buffer adds
+one clock pin and a short branch to the leaf. Skew and hold at the flop are
+checked after the change at FF and SS.
+
+The flop stays out of scan, as the spare groups were planned. A place in chain
+9 would move two connections, lengthen the chain by one and change the chain
+table and every test pattern of that chain. Out of the chain, the flag is
+still reset by the register reset, read through ``STATUS`` and observed at the
+scan flop ``prdata[4]``. Scan loses the stuck-at faults of the flop and of the
+six gates that only feed it. Chain 9 and the scan shift simulation stay as in
+1.2.
+
+Revision bit 0
+~~~~~~~~~~~~~~
+
+``revision_net_59`` carries bit 0 from ``u_bit0_tie`` (TIELO) to the ``ID``
+read logic, over M5 and M6 for most of its 26 um. The change takes its end
+off the ``L`` pin and puts it on the ``H`` pin of ``u_bit0_other`` (TIEHI),
+which stands in the row below. The rest of the net's wire stays. The 1.2 plan
+found that this end needs a V2 and an M3 jumper besides V1 and M2. The
+``L`` pin of ``u_bit0_tie`` is then open, as every other unused tie is.
+
+Estimate
+~~~~~~~~
+
+.. list-table:: Estimate of the change
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Estimate
+   * - Cells added, removed, moved, resized
+     - 0
+   * - Nets with new or removed pins
+     - 20: the six nets read above, ``clknet_leaf_5_reg_clk``, the tie nets of
+       ``spare_g13`` and ``spare_g04``, ``revision_net_59``, and ten new nets
+       between the spares and into ``prdata[4]``
+   * - Nets rerouted
+     - those 20, and no neighbour, since the wiring of every other net is
+       held (goal 30)
+   * - Layers changed
+     - M1 (pin access), V1, M2, V2, M3, and V3 and M4 for the crossing wire
+       and the clock branch
+   * - Layers unchanged
+     - V4, M5, V5 and M6, which the partition's wiring and grid use, and
+       nothing above M6, which the partition does not use
+
+Only the masks of M1 to M4 and V1 to V3 change. The new paths run at
+``reg_clk`` (5 ns), and the longest goes through six gates and the 30 um wire.
 
 Power grid
 ----------
