@@ -107,10 +107,10 @@ REVISIONS_lpm_top := short
 revision_folder = $(if $(2),$(1)_$(2),$(1))
 revision_inputs_floorplan = $(BUILD)/$(1)/floorplan/pin_shapes.tcl
 revision_inputs_scan_stitch = $(BUILD)/$(1)/scan_stitch/scan_order.tcl
-TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision)) $(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)
+TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision)) $(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS)
 
 # Revision of a top folder, empty for the base: an ECO folder takes its released revision's
-folder_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(patsubst %_spare,%,$(patsubst %_eco,%,$(1)))))
+folder_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(patsubst %_metal,%,$(patsubst %_spare,%,$(patsubst %_eco,%,$(1))))))
 
 # Side files of the base's stages
 $(BUILD)/lpm_top/floorplan/pin_shapes.tcl: $(BUILD)/lpm_top/floorplan/lpm_top.odb
@@ -327,3 +327,6 @@ flat-timing-damaged:
 	    || { echo "flat timing missed the damage: $$item"; exit 1; }; \
 	done
 	@echo "flat timing failed the damaged case as expected"
+
+# Router settings that the metal-only change of release 1.3 sources
+METAL_HOOKS := tools/metal_hooks.tcl

@@ -14,7 +14,7 @@ model_revision = $(call folder_revision,$(1))
 # a layout stage. A missing file stops the model instead.
 model_inputs = $(BUILD)/$(1)/final/lpm_top.odb $(BUILD)/$(1)/final/lpm_top.spef \
   $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(call partition_folder,$(part),$(1))/abstract/$(part)_$(2).lib) \
-  flow/top_models.tcl $(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)),flow/top_models_early_load.tcl) \
+  flow/top_models.tcl $(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS)),flow/top_models_early_load.tcl) \
   flow/setup.tcl flow/common.tcl flow/lpm_top/settings.tcl \
   $(if $(call model_revision,$(1)),flow/lpm_top/$(call model_revision,$(1)).tcl) $(SDC_lpm_top)
 
@@ -33,7 +33,7 @@ $(BUILD)/$(1)/models/$(2)/inputs.sha256: FORCE
 	$$(call update_stamp,$$@,$(call model_inputs,$(1),$(2)))
 
 $(BUILD)/$(1)/models/$(2)/lpm_top_$(2).lib: $(BUILD)/$(1)/models/$(2)/inputs.sha256
-	$$(call run_layout,lpm_top,$(BUILD)/$(1)/models/$(2),flow/top_models.tcl,$(BUILD)/$(1)/final/lpm_top.odb,$(2),,$(LAYOUT_THREADS),$(call model_revision,$(1)),$(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)),MODEL_EARLY_LOADS=1) BUILD_ROOT=$(call folder_root,$(1)))
+	$$(call run_layout,lpm_top,$(BUILD)/$(1)/models/$(2),flow/top_models.tcl,$(BUILD)/$(1)/final/lpm_top.odb,$(2),,$(LAYOUT_THREADS),$(call model_revision,$(1)),$(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS)),MODEL_EARLY_LOADS=1) BUILD_ROOT=$(call folder_root,$(1)))
 	@test -s $$@ || { echo "models: $(1) $(2) wrote no model"; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/lpm_top_$(2).lib: $(BUILD)/$(1)/models/$(2)/lpm_top_$(2).lib

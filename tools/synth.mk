@@ -49,3 +49,20 @@ synth-$(1)_spare: build/$(1)_spare/synth/$(1).v
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_spare_level,$(level))))
+
+# Levels of the release 1.3 copy that change or hold the changed partition
+METAL_SYNTH_LEVELS := lpm_update lpm_top
+define synth_metal_level
+build/$(1)_metal/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc build/eco_metal/rtl.sha256
+	@mkdir -p $$(@D)
+	@rm -f $$@ $$(@D)/counts.txt
+	@echo "synth: $(1) of the 1.3 copy, log in $$(@D)/synth.log"
+	@(SYNTH_MANIFEST=build/eco_metal/design.json $$(GATESYN) tools/synth.tcl $(1) $$(@D); echo $$$$? > $$(@D)/synth.rc) 2>&1 | tee $$(@D)/synth.log
+	@exit $$$$(cat $$(@D)/synth.rc)
+
+.PHONY: synth-$(1)_metal
+synth-$(1)_metal: build/$(1)_metal/synth/$(1).v
+	@cat build/$(1)_metal/synth/counts.txt
+endef
+
+$(foreach level,$(METAL_SYNTH_LEVELS),$(eval $(call synth_metal_level,$(level))))
