@@ -2,6 +2,21 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage
+
+# Refuse a database of release 1.2 or later
+# This ECO clears dont_touch on every released cell after a repair round, which would leave
+# the spare groups and revision ties of 1.2 open to repair.
+set later_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_g* [$inst getName]] || [string match u_apb_port.u_revision.* [$inst getName]]} {
+    lappend later_cells [$inst getName]
+  }
+}
+if {[llength $later_cells]} {
+  error "eco_patch: refused, the database holds [llength $later_cells] spare group or revision tie cells\
+    ([lindex $later_cells 0] first), so it is of release 1.2 or later, and this ECO runs only on 1.0 databases"
+}
+
 set_wire_estimates
 set block [ord::get_db_block]
 set slow [lindex $lib_corners 0]

@@ -37,19 +37,26 @@ if {!$spares} {
 }
 puts "spare_picture: $spares spare and tie cells, $ties revision ties"
 
-# Mark each group with a ruler under it, long enough to see at the picture's scale
-set mark [expr {40 * $::env(PICTURE_RESOLUTION)}]
+# Label each group by its number just above its cells
 set groups {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(spare_g\d+)_tie$} [$inst getName] -> group]} {
+  if {[regexp {^spare_(g\d+)_} [$inst getName] -> group]} {
     set box [$inst getBBox]
-    set x [ord::dbu_to_microns [$box xMin]]
-    set y [expr {[ord::dbu_to_microns [$box yMin]] - $mark / 4}]
-    gui::add_ruler [expr {$x - $mark / 2}] $y [expr {$x + $mark / 2}] $y $group
-    lappend groups $group
+    dict lappend groups $group [$box xMin] [$box xMax] [$box yMax]
   }
 }
-puts "spare_picture: [llength $groups] groups marked"
+dict for {group edges} $groups {
+  set xs {}
+  set tops {}
+  foreach {left right top} $edges {
+    lappend xs $left $right
+    lappend tops $top
+  }
+  set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+  set y [ord::dbu_to_microns [tcl::mathfunc::max {*}$tops]]
+  gui::add_label $x $y $group "bottom center" white
+}
+puts "spare_picture: [dict size $groups] groups labelled"
 
 # Draw the whole die with the wires hidden, so that the cells show
 set options {}

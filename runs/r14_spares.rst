@@ -118,6 +118,49 @@ removed, one spare input floated and the tie of bit 1 swapped, naming all
 three faults, and a copy with every group moved into one corner, for the
 distance.
 
+Pictures
+--------
+
+``make picture-lpm_class_spare picture-lpm_update_spare picture-lpm_top_spare
+picture-lpm_top_short_spare`` draws each level's final DEF with the wires
+hidden (``runs/lpm_class_spare_cells.png``, ``lpm_update_spare_cells.png``,
+``lpm_top_spare_cells.png`` and ``lpm_top_short_spare_cells.png``). Spare
+cells are highlighted in green and the update partition's revision ties in
+yellow. Each group is labelled just above its cells by its number, so ``g04``
+is group ``spare_g04``. The top's own cells do not show at 0.6 um per pixel,
+so there each group is only a few green pixels under its label.
+
+The first pictures marked each group with a ruler, whose label read as the
+group's name followed by the ruler's length in um, which measured nothing in
+the design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scale (um per pixel)
+     - Ruler label
+   * - ``lpm_class``
+     - 0.22
+     - ``spare_g01: 8.8`` (8.799 or 8.801 for some groups)
+   * - ``lpm_update``
+     - 0.2
+     - ``spare_g04: 8``
+   * - ``lpm_top``, both revisions
+     - 0.6
+     - ``spare_g01: 24``
+
+The length was 40 pixels at the picture's scale. The rulers are gone. The
+other text is instance names that the viewer writes into large cells, cut at
+the front where they do not fit. In the class partition these are the eight
+SRAMs, ``g_way[w].u_way.g_slot[s].u_sram.u_macro`` with way ``w`` and slot
+``s``. In the tops they are the partitions (``u_class0`` to ``u_class3`` and
+``u_update``) and the default table's SRAM (``...ory.u_macro`` for
+``u_default_table.u_memory.u_macro``). The update partition's two register
+files and the top's two next-hop SRAMs show no name at these scales. The
+diagonal in one corner of each macro marks its orientation. The two ECO
+pictures of 1.1 have no ruler and were not redrawn.
+
 Sign-off
 --------
 
@@ -199,6 +242,32 @@ synchroniser), which passes through no new cell, and the partition's own run
 shows the same change (+802.5 to +799.4 ps). The cause of the 3.1 ps was not
 traced further. The SLVT share
 falls because the spares are of regular threshold.
+
+The 1.1 ECO on a 1.2 database
+-----------------------------
+
+The 1.1 ECO script (``flow/eco_patch.tcl``) clears ``dont_touch`` on every
+released cell after a repair round, so on a 1.2 database it would leave the
+spare groups and revision ties open to repair. Right after it reads the
+database, it now refuses one that holds ``spare_g*`` or
+``u_apb_port.u_revision.*`` instances. ``make eco-refuse-check`` runs it on the
+1.2 update partition and passes only if it stops with that error and writes no
+database:
+
+.. code-block:: text
+
+   Error: eco_patch.tcl, 18 eco_patch: refused, the database holds 211 spare group or revision tie cells (u_apb_port.u_revision.u_bit1_tie first), so it is of release 1.2 or later, and this ECO runs only on 1.0 databases
+   eco refuse check: the ECO refused the database as expected
+
+Given the 1.0 update partition instead
+(``ECO_REFUSE_DB=build/lpm_update/final/lpm_update.odb``), the check fails,
+because the script passes the guard and stops later for want of its patch. On
+the 1.2 base top the script refused with 104 cells (``spare_g00_tie`` first).
+
+The guard changed the input hash of both 1.1 ECO stages, which were rebuilt in
+8 s each. Their database, DEF, netlist, parasitics and ECO report are byte for
+byte those from before the change, so the 1.1 final stages and the 1.2 tops did
+not rerun.
 
 What failed or went unchecked
 -----------------------------

@@ -53,11 +53,41 @@ Every 1.2 figure equals r14's: top setup +77.2 and +108.7 ps, hold +12.7 and
 +11.7 ps, class +7.6 / +5.9 ps, update +16.1 / +5.6 ps, flat setup +68.4 ps and
 hold +5.9 ps, shift +799.4 ps, IR 2.126% and 2.170%, idle 8.77% and 8.80%,
 SLVT 9.14%, the four largest spare distances 35.0, 17.1, 133.2 and 135.3 um,
-and the ECO sizes. Sign-off's frozen check counts 355 cells added in the update
-partition, where the ECO's report and a comparison of the two DEFs give 363
-new cells besides fill. Which eight cells sign-off leaves out of its count was
-not found. The 1.0 and 1.1
-figures equal r13's.
+and the ECO sizes. The 1.0 and 1.1 figures equal r13's.
+
+Cells added in the update partition
+-----------------------------------
+
+Sign-off's frozen check counts 355 cells added in the update partition
+(``cells_added 355``, ``cells_removed 34``, ``cells_moved 0`` in its report),
+where the ECO's report and a comparison of the 1.0 and 1.2 final DEFs give 363
+new cells besides fill. The eight that the check leaves out are the open halves
+of the revision tie pairs, ``u_apb_port.u_revision.u_bit0_other`` to
+``u_bit7_other`` (seven ``TIEHIx1``, and a ``TIELOx1`` for bit 1). Each stands
+beside the tie cell that drives its bit, with its output open, so that a later
+revision can swap the pair in metal.
+
+In the netlist that the frozen check writes of the final layout
+(``frozen/final.v`` in the run's folder), these eight are the only new cells
+with no pin connected. They are written like the fill and tap cells, and the
+190 fill cells that the ECO added are not in the count either:
+
+.. code-block:: text
+
+   TIEHIx1_ASAP7_75t_R \u_apb_port.u_revision.u_bit0_other  ();
+   TIELOx1_ASAP7_75t_R \u_apb_port.u_revision.u_bit0_tie  (.L(revision_net_59));
+   TIELOx1_ASAP7_75t_R \u_apb_port.u_revision.u_bit1_other  ();
+   TIEHIx1_ASAP7_75t_R \u_apb_port.u_revision.u_bit1_tie  (.H(revision_net_63));
+
+The check's own lists of both layouts (``frozen/start.txt`` and
+``frozen/final.txt``) hold the same 363 new and 34 removed cells as the DEFs.
+Renamed and replaced cells do not explain the difference: no new cell takes the
+name of a removed one or drives a net that a removed one drove, and seven new
+cells, not eight, stand at the origin of a removed cell. The counts alone
+cannot tell the open ties from the eight ``TIEHIx1`` cells, which share seven
+names with them, because no other level adds a ``TIEHIx1``. The class
+partition and both tops add neither, and there the check's counts (156 and
+104) equal the ECO's.
 
 A first attempt
 ---------------

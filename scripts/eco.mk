@@ -109,3 +109,19 @@ revision-check-eco: route-lpm_top_eco route-lpm_top_short_eco
 ECO_SIM_SOURCES = $(ECO_SRC)/tb/lpm_fault_pkg.sv $(addprefix $(ECO_SRC)/,$(SIM_RTL) $(SIM_MACROS))
 $(foreach folder,$(ECO_FOLDERS),$(eval XPROP_SOURCES_$(folder) = $$(ECO_SIM_SOURCES)))
 $(foreach folder,$(ECO_FOLDERS),$(eval xprop-sim-$(folder): eco-source))
+
+# The 1.1 ECO must refuse a 1.2 database before it changes anything: here the update
+# partition, with its spare groups and revision ties
+ECO_REFUSE_DB ?= $(BUILD)/lpm_update_spare/final/lpm_update.odb
+ECO_REFUSE_DIR := $(ECO_BUILD)/refuse
+.PHONY: eco-refuse-check
+eco-refuse-check: $(ECO_REFUSE_DB)
+	@rm -rf $(ECO_REFUSE_DIR) && mkdir -p $(ECO_REFUSE_DIR)
+	@echo "eco refuse check: flow/eco_patch.tcl on $<"
+	@cd $(ECO_REFUSE_DIR) && LEVEL=lpm_update PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(BUILD_ROOT) \
+	  SDC_FILE=$(abspath $(SDC_lpm_update)) STAGE_IN=$(abspath $<) STAGE_DIR=$(abspath $(ECO_REFUSE_DIR)) LAYOUT_THREADS=1 \
+	  $(LAYOUT_EXE) -exit -no_splash -threads 1 $(abspath flow/eco_patch.tcl) > refuse.log 2>&1; \
+	  status=$$?; grep 'eco_patch: refused' refuse.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'eco_patch: refused' refuse.log || ls *.odb *.def > /dev/null 2>&1; then \
+	    tail -3 refuse.log; echo "eco refuse check: the ECO did not refuse the database"; exit 1; fi
+	@echo "eco refuse check: the ECO refused the database as expected"
