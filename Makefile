@@ -15,8 +15,15 @@ ECO_FOLDERS := lpm_top_eco lpm_top_short_eco
 SPARE_PARTITION_FOLDERS := lpm_class_spare lpm_update_spare
 SPARE_TOP_FOLDERS := lpm_top_spare lpm_top_short_spare
 SPARE_ROOT := $(BUILD)/spare_root
-partition_folder = $(if $(filter $(2),$(SPARE_TOP_FOLDERS)),$(1)_spare,$(1))
-folder_root = $(if $(filter $(1),$(SPARE_TOP_FOLDERS)),$(abspath $(SPARE_ROOT)),$(BUILD_ROOT))
+
+# Release 1.3 levels, made by a metal-only change of the 1.2 update partition
+# The 1.3 tops are the 1.2 tops with that partition, and their build root holds it and the
+# 1.2 class partition under the partitions' names.
+METAL_PARTITION_FOLDERS := lpm_update_metal
+METAL_TOP_FOLDERS := lpm_top_metal lpm_top_short_metal
+METAL_ROOT := $(BUILD)/metal_root
+partition_folder = $(if $(filter $(2),$(SPARE_TOP_FOLDERS)),$(1)_spare,$(if $(filter $(2),$(METAL_TOP_FOLDERS)),$(if $(filter lpm_update,$(1)),$(1)_metal,$(1)_spare),$(1)))
+folder_root = $(if $(filter $(1),$(SPARE_TOP_FOLDERS)),$(abspath $(SPARE_ROOT)),$(if $(filter $(1),$(METAL_TOP_FOLDERS)),$(abspath $(METAL_ROOT)),$(BUILD_ROOT)))
 
 # tool recipes
 include tools/synth.mk
@@ -31,6 +38,7 @@ include scripts/checks.mk
 include scripts/revisions.mk
 include scripts/eco.mk
 include scripts/spares.mk
+include scripts/metal.mk
 
 .PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff handoff
 

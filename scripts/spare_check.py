@@ -99,8 +99,23 @@ def main():
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--limit", type=float, required=True, help="largest distance from a logic cell to a group, um")
     parser.add_argument("--revision", help="revision byte that the tie pairs must drive, for example 0x02")
+    parser.add_argument("--used", help="connection table of a change whose spares are taken out of the counts")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+
+    # spares that a change wired up, with the pins that it moved
+    used = {}
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if len(words) != 2 or "/" not in words[0]:
+                    raise SystemExit(f"spare check: unreadable line in {args.used}: {line.strip()}")
+                inst, pin = words[0].rsplit("/", 1)
+                if GROUP.match(inst):
+                    used.setdefault(inst, {})[pin] = words[1]
 
     sizes, directions = read_lefs(args.lef)
     components, nets = read_def(args.def_file)
@@ -135,6 +150,7 @@ def main():
 
     centres = {}
     spare_count = 0
+    used_count = 0
     for group, names in sorted(groups.items()):
         prefix = f"spare_g{group:02d}"
         tie = f"{prefix}_tie"
@@ -156,9 +172,16 @@ def main():
                 faults.append(f"{name}: {item['status'] or 'unplaced'}, not fixed")
             if name == tie:
                 continue
-            spare_count += 1
+            if name in used:
+                used_count += 1
+            else:
+                spare_count += 1
             for pin, direction in directions[item["master"]].items():
                 net = pin_net.get((name, pin))
+                if name in used and pin in used[name]:
+                    if net != used[name][pin]:
+                        faults.append(f"{name}/{pin}: on {net}, where the change put it on {used[name][pin]}")
+                    continue
                 if direction == "INPUT":
                     if net is None:
                         faults.append(f"{name}/{pin}: input floats")
@@ -174,6 +197,11 @@ def main():
         centres[prefix] = (sum(xs) / len(xs), sum(ys) / len(ys))
         lines.append(f"group {prefix} centre {centres[prefix][0]:.2f} {centres[prefix][1]:.2f} cells {len(names)}")
     lines.append(f"spare cells {spare_count}")
+    if args.used:
+        lines.append(f"used spare cells {used_count}")
+        missing = sorted(set(used) - set(name for names in groups.values() for name in names))
+        if missing:
+            faults.append(f"the change names spares that the layout lacks: {missing[:3]}")
 
     # keep-out around macros and partitions
     blocks = []
@@ -212,28 +240,34 @@ def main():
         value = int(args.revision, 0)
         pair_centres = []
         for bit in range(8):
-            tie = f"u_apb_port.u_revision.u_bit{bit}_tie"
-            other = f"u_apb_port.u_revision.u_bit{bit}_other"
-            high = (value >> bit) & 1
-            want, want_other = (("TIEHIx1_ASAP7_75t_R", "H"), ("TIELOx1_ASAP7_75t_R", "L"))[::1 if high else -1]
-            if tie not in components or other not in components:
+            pair = [f"u_apb_port.u_revision.u_bit{bit}_tie", f"u_apb_port.u_revision.u_bit{bit}_other"]
+            want = "TIEHIx1_ASAP7_75t_R" if (value >> bit) & 1 else "TIELOx1_ASAP7_75t_R"
+            if any(name not in components for name in pair):
                 faults.append(f"revision bit {bit}: tie pair missing")
                 continue
-            if components[tie]["master"] != want[0] or components[other]["master"] != want_other[0]:
-                faults.append(f"revision bit {bit}: {components[tie]['master']} drives it, expected {want[0]} for {args.revision}")
+            masters = sorted(components[name]["master"] for name in pair)
+            if masters != ["TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"]:
+                faults.append(f"revision bit {bit}: pair of {masters}, not one TIEHI and one TIELO")
                 continue
-            net = pin_net.get((tie, want[1]))
-            if net is None or len(nets[net]) < 2:
-                faults.append(f"revision bit {bit}: {tie} drives nothing")
-            other_net = pin_net.get((other, want_other[1]))
-            if other_net is not None and len(nets[other_net]) > 1:
-                faults.append(f"revision bit {bit}: {other} output is connected to {other_net}")
+            loads = {}
+            for name in pair:
+                pin = "H" if components[name]["master"].startswith("TIEHI") else "L"
+                net = pin_net.get((name, pin))
+                loads[name] = (net, len(nets[net]) - 1 if net else 0)
+            driving = [name for name in pair if loads[name][1] > 0]
+            if len(driving) != 1:
+                faults.append(f"revision bit {bit}: {len(driving)} cells of the pair drive a load")
+                continue
+            tie = driving[0]
+            other = pair[1] if tie == pair[0] else pair[0]
+            if components[tie]["master"] != want:
+                faults.append(f"revision bit {bit}: {components[tie]['master']} drives it, expected {want} for {args.revision}")
             (tx, ty), (ox, oy) = centre(tie), centre(other)
             gap = abs(tx - ox) + abs(ty - oy)
             if gap > PAIR_UM:
                 faults.append(f"revision bit {bit}: pair {gap:.2f} um apart, over {PAIR_UM} um")
             pair_centres.append((tx, ty))
-            lines.append(f"revision bit {bit} {components[tie]['master']} {tx:.3f} {ty:.3f} other {ox:.3f} {oy:.3f} loads {len(nets[net]) - 1 if net else 0}")
+            lines.append(f"revision bit {bit} {tie.rsplit('.', 1)[1]} {components[tie]['master']} {tx:.3f} {ty:.3f} other {ox:.3f} {oy:.3f} loads {loads[tie][1]}")
         if pair_centres:
             xs, ys = zip(*pair_centres)
             span = max(max(xs) - min(xs), max(ys) - min(ys))

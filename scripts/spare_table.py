@@ -12,8 +12,18 @@ SPARE = re.compile(r"^(spare_g\d+_\w+|u_apb_port\.u_revision\.u_bit\d_\w+)$")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="routed DEF")
+    parser.add_argument("--used", help="connection table of a change, whose cells are marked")
+    parser.add_argument("--change", default="", help="name of that change in the table")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if words:
+                    used.add(words[0].rsplit("/", 1)[0])
 
     units = 1000
     rows = []
@@ -40,10 +50,19 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write(HEADER + "\n")
-        handle.write("instance,cell,x_um,y_um,orient\n")
+        if args.used:
+            handle.write("instance,cell,x_um,y_um,orient,used_by\n")
+        else:
+            handle.write("instance,cell,x_um,y_um,orient\n")
+        marked = 0
         for name, cell, x, y, orient in sorted(rows):
-            handle.write(f"{name},{cell},{x:.3f},{y:.3f},{orient}\n")
-    print(f"spare_table: {len(rows)} cells, written to {args.out}")
+            if args.used:
+                label = args.change if name in used else ""
+                marked += bool(label)
+                handle.write(f"{name},{cell},{x:.3f},{y:.3f},{orient},{label}\n")
+            else:
+                handle.write(f"{name},{cell},{x:.3f},{y:.3f},{orient}\n")
+    print(f"spare_table: {len(rows)} cells, {marked} marked as used, written to {args.out}")
     return 0
 
 

@@ -1,0 +1,120 @@
+# Release 1.3 of the base revision: the 1.2 top with the 1.3 update partition, which adds the write-error flag and revision 0x03 in metal
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top_metal.sources.toml"]
+design = "build/eco_metal/design.json"
+patience = 3
+
+[files]
+synth = "build/lpm_top_metal/synth/lpm_top.v"
+def = "build/lpm_top_metal/final/lpm_top.def"
+gds = "build/lpm_top_metal/final/lpm_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["build/eco_metal/src/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["build/eco_metal/src/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco_metal/src/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco_metal/src/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[macro]]
+name = "lpm_class"
+lef = "build/lpm_class_spare/abstract/lpm_class.lef"
+gds = "build/lpm_class_spare/final/lpm_class.gds"
+report = "build/signoff/lpm_class_spare/report.json"
+lib = { slow = "build/lpm_class_spare/abstract/lpm_class_ss.lib", typical = "build/lpm_class_spare/abstract/lpm_class_tt.lib", fast = "build/lpm_class_spare/abstract/lpm_class_ff.lib" }
+
+[[macro]]
+name = "lpm_update"
+lef = "build/lpm_update_metal/abstract/lpm_update.lef"
+gds = "build/lpm_update_metal/final/lpm_update.gds"
+report = "build/signoff/lpm_update_metal/report.json"
+lib = { slow = "build/lpm_update_metal/abstract/lpm_update_ss.lib", typical = "build/lpm_update_metal/abstract/lpm_update_tt.lib", fast = "build/lpm_update_metal/abstract/lpm_update_ff.lib" }
+
+# core reset pin, synchronised and stretched in the top
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, released through a three-flop synchroniser"
+
+# register port reset pin, synchronised inside the update partition
+# The reset scheme wants the synchroniser's flip-flops at this level, and here they lie
+# inside the partition, whose own run checks them as a reset crossing.
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+to = ["u_update.reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous register port reset pin, released through the update partition's two-flop synchroniser, which the partition's own run checks"
+
+# SRAM supply current for the drop, from the specification's per-macro power
+[power.macro_mw]
+fakeram7_256x256 = 3.0
+fakeram7_2048x39 = 3.0
+
+# The top's own layout is that of 1.2: every layer and the base layers stay, and only the
+# update partition inside it changes
+[frozen]
+start = "build/lpm_top_spare/final/lpm_top.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# Change size at this level: none
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# hand-off views of release 1.3, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lpm_top_metal/lpm_top.lef"
+built = "build/handoff/lpm_top_metal/lpm_top.lef"
+
+[[rebuilt]]
+committed = "views/lpm_top_metal/pins.csv"
+built = "build/handoff/lpm_top_metal/pins.csv"
+
+[[rebuilt]]
+committed = "views/lpm_top_metal/lpm_top_*.lib"
+built = "build/handoff/lpm_top_metal/lpm_top_*.lib"
+
+[[rebuilt]]
+committed = "views/lpm_top_metal/spares.csv"
+built = "build/handoff/lpm_top_metal/spares.csv"

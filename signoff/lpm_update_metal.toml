@@ -1,0 +1,140 @@
+# Release 1.3 of the update partition: the write-error flag and revision 0x03, wired in the metal layers of 1.2
+include = "signoff/lpm_update.limits.toml"
+design = "build/eco_metal/designs/lpm_update.json"
+
+[files]
+synth = "build/lpm_update_metal/synth/lpm_update.v"
+def = "build/lpm_update_metal/final/lpm_update.def"
+gds = "build/lpm_update_metal/final/lpm_update.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_update.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_update.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco_metal/src/macros/fakeregfile_64x64.sv"]
+
+# macros of the rest of the design, for the top's testbench
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco_metal/src/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["build/eco_metal/src/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["build/eco_metal/src/macros/fakeram7_2048x39.sv"]
+
+# register port, fed through the top from the chip pins
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 2.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# partition ports, 160 ps on each side of the boundary after the 30 ps uncertainty
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.81]
+output_ns = [0.0, 0.81]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# register port reset, synchronised and stretched in the register domain
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous register port reset pin, released through a two-flop synchroniser"
+
+# into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.write_gray", "u_rsp_fifo.read_gray", "u_reg_flush.request", "u_reg_flush.acknowledge"]
+gated_by = ["u_core_flush.*"]
+reason = "Gray-coded FIFO pointers and the register side's flush handshake levels, three-flop synchronisers cleared by the core side's flush"
+
+# into the register domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.read_gray", "u_rsp_fifo.write_gray", "u_core_flush.request", "u_core_flush.acknowledge", "tbl_ready_q"]
+gated_by = ["u_reg_flush.*", "u_reg_reset.rst"]
+reason = "Gray-coded FIFO pointers, the core side's flush handshake levels and core ready, two-flop synchronisers cleared by the register reset and the register side's flush"
+
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["reg_paddr[0]", "reg_paddr[1]"]
+reason = "APB byte address bits below the word, ignored as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ua_data[180]", "ua_data[181]"]
+reason = "corrected flags of a bucket read, which no command reports"
+
+# SRAM supply current for the drop, from the specification's per-macro power
+[power.macro_mw]
+fakeregfile_64x64 = 0.5
+
+# Metal-only change on the 1.2 layout: the base layers and every layer above M4 stay
+# The flag's flop, a spare of group spare_g13, joins the register clock tree as a new sink.
+[frozen]
+start = "build/lpm_update_spare/final/lpm_update.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_g13_flop_0"]
+reason = "release 1.3 wires the spare flop spare_g13_flop_0 to the leaf clknet_leaf_5_reg_clk as the write-error flag, a new sink of the register clock tree on a cell that 1.2 placed"
+
+# Change size against the plan's estimate: no cell, and the 20 nets whose pins change
+# The added and removed figures count cells of the netlist, where a cell without any
+# connected pin does not appear. The swap of revision bit 0 connects u_bit0_other, whose
+# output 1.2 left open, and leaves u_bit0_tie open, so each figure reads 1 while no cell
+# of the layout changes, as base_layers and placement above hold.
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
+
+# spare table of the hand-off, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lpm_update_metal/spares.csv"
+built = "build/handoff/lpm_update_metal/spares.csv"
