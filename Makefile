@@ -49,7 +49,7 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
 route: $(addprefix route-,$(LEVELS)) $(foreach revision,$(REVISIONS_lpm_top),route-lpm_top_$(revision)) \
-  $(addprefix route-,$(ECO_FOLDERS)) route-spares
+  $(addprefix route-,$(ECO_FOLDERS)) route-spares route-metal
 
 # run the testbench through sign-off
 bench:
@@ -72,19 +72,20 @@ early-lpm_top: synth-lpm_top
 	signoff run signoff/lpm_top.toml --early $(BUILD)/lpm_top/synth/lpm_top.v --out $(BUILD)/signoff/early_lpm_top
 
 # test command of the project
-check: mutants eco-bench spare-bench place-lpm_class equiv-lpm_class early floorplan-check revision-check-floorplan revision-check-damaged
+check: mutants eco-bench spare-bench metal-bench place-lpm_class equiv-lpm_class early floorplan-check revision-check-floorplan revision-check-damaged
 
 # the project's own checks of what sign-off does not measure
 project-checks: scan-sim xprop-sim xprop-sim-unreset scan-sim-damaged vt-share vt-share-over \
   floorplan-check-lpm_class floorplan-check-lpm_update floorplan-check-lpm_top floorplan-check-lpm_top_short \
-  $(addprefix floorplan-check-,$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS)) floorplan-check-damaged \
-  revision-check revision-check-eco revision-check-spare revision-check-damaged spare-check spare-check-damaged \
+  $(addprefix floorplan-check-,$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS)) floorplan-check-damaged \
+  revision-check revision-check-eco revision-check-spare revision-check-metal revision-check-damaged \
+  spare-check spare-check-damaged spare-check-metal spare-check-metal-damaged metal-diff eco-refuse-check \
   flat-timing flat-timing-damaged ir-total ir-total-damaged idle-power idle-power-damaged \
   handoff-lef-check-damaged handoff-models-check-damaged
 
 # hand-off views of both revisions, with the abstract and the timing models checked against
 # the layout; the models are written from routed databases only
-handoff: handoff-models-check handoff-spares
+handoff: handoff-models-check handoff-spares handoff-metal
 handoff-models handoff-models-check: $(foreach folder,$(TOP_FOLDERS),route-$(folder))
 
 # layouts that the revision checks compare
@@ -99,7 +100,8 @@ signoff/%.sources.toml: $(BUILD)/%/final/lpm_top.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< --out $@
 
 # every level from a clean checkout to GDS, then sign-off of each and the project's own checks
-# The partitions' runs go side by side, the 1.0 pair and then the 1.2 pair, then the tops
+# The partitions' runs go side by side, the 1.0 pair and then the 1.2 pair, then the 1.3
+# update partition alone, then the tops
 # one after the other, since a top's run holds about 14 GB in its own process and two of
 # them ran this machine out of memory. The tops' levels check reads the partitions' verdicts. Each run is
 # judged even when another fails, and the target fails unless every run gives SIGNOFF PASS
@@ -107,6 +109,7 @@ signoff/%.sources.toml: $(BUILD)/%/final/lpm_top.def scripts/power_sources.py
 SIGNOFF_FLAGS :=
 SIGNOFF_PARTITIONS := lpm_class lpm_update
 SIGNOFF_SPARE_PARTITIONS := $(SPARE_PARTITION_FOLDERS)
+SIGNOFF_METAL_PARTITIONS := $(METAL_PARTITION_FOLDERS)
 SIGNOFF_PARTITION_CORES := 7
 SIGNOFF_TOP_CORES := 14
 
@@ -124,10 +127,11 @@ signoff: route power-sources handoff
 	@date +"signoff: start %F %T"
 	@$(call run_signoff_group,$(SIGNOFF_PARTITIONS),$(SIGNOFF_PARTITION_CORES))
 	@$(call run_signoff_group,$(SIGNOFF_SPARE_PARTITIONS),$(SIGNOFF_PARTITION_CORES))
+	@$(call run_signoff_group,$(SIGNOFF_METAL_PARTITIONS),$(SIGNOFF_TOP_CORES))
 	@$(foreach folder,$(TOP_FOLDERS),$(call run_signoff_group,$(folder),$(SIGNOFF_TOP_CORES));)
 	@status=0; \
 	$(MAKE) project-checks || status=1; \
-	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_SPARE_PARTITIONS) $(TOP_FOLDERS); do \
+	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_SPARE_PARTITIONS) $(SIGNOFF_METAL_PARTITIONS) $(TOP_FOLDERS); do \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$$config.log || { echo "signoff: $$config is not signed off"; status=1; }; \
 	done; \
 	date +"signoff: end %F %T"; \

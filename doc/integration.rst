@@ -64,6 +64,66 @@ against the base's 10,119 (Raiatea-LPM plan, section Planned size). The
 logic, ports and pin order are held to the base's by the short revision's
 sign-off.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the sticky write-error flag ``STATUS[4]`` and reads
+0x4C504D03 from ``ID`` (Raiatea-LPM interface, sections Write errors and
+Identification). It is a metal-only change of the 1.2 update partition: spare
+cells of two groups were wired up and the revision tie of bit 0 was swapped
+(Raiatea-LPM plan, section Write-error flag). Its hand-off folders are
+``lpm_top_metal`` (base) and ``lpm_top_short_metal`` (short), with
+``lpm_update_metal`` for the update partition. The class partition is that of
+1.2 (``lpm_class_spare``).
+
+Nothing changes at the block's edge or in the base layers. Every cell of the
+block stands where 1.2 placed it, with the same size, and the outline, pins,
+abstract and pin table of each revision equal those of 1.2. The top's own
+wiring is that of 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from 1.2
+   * - ``ID``
+     - Reads 0x4C504D03.
+   * - ``STATUS[4]``
+     - Write-error flag. It read 0 in 1.0 to 1.2.
+   * - Masks
+     - Only M1 to M4 and V1 to V3 of the update partition change. The base
+       layers, V4, M5, V5, M6 and every layer of the top stay as in 1.2.
+   * - Netlists
+     - The update partition's netlist connects ten spare cells
+       (``spare_g13_*`` and ``spare_g04_*``, marked in ``spares.csv``) and
+       the new nets ``write_error_*``. The flag's register is the spare flop
+       ``spare_g13_flop_0``. ``prdata[4]`` reads its next state through
+       ``spare_g04_ao22_0``. Revision bit 0 is driven by
+       ``u_apb_port.u_revision.u_bit0_other``.
+   * - Scan chains
+     - Unchanged. The flag's flop is in no chain, so the 1.1 and 1.2 test
+       patterns apply and the chain table below stands.
+   * - Clocks
+     - ``reg_clk`` has one more sink inside the update partition, on the leaf
+       ``clknet_leaf_5_reg_clk``. The partition's timing views are written
+       again.
+   * - GDS, SPEF, timing views
+     - Written from the 1.3 update partition. The top's GDS merges it.
+
+Carry ``reg_pslverr`` to software where the bus allows it, since it names the
+access that failed. Where a bridge posts writes and drops the error, poll
+``STATUS`` after a burst of pushes: bit 4 tells that a write since the last
+``STATUS`` read was refused, and your driver must then find out which commands
+were taken, for example from the responses that arrive. A read of ``STATUS``
+clears the flag, so only one agent should read it. A push made up to 30 ns
+after ``core_rst_n`` falls can be dropped without an error and without
+setting the flag, so treat every push around a core reset as lost.
+
+To make a later metal change on 1.3, start from the 1.3 database and leave the
+used spares alone. The ``used_by`` column of each 1.3 ``spares.csv`` marks the
+cells that 1.3 took.
+
 Release 1.2
 -----------
 
@@ -120,8 +180,9 @@ Groups are numbered from 00 in each level. A partition's table is in the
 partition's own frame.
 
 To use a spare in a metal-only change, take the needed inputs off the group's
-tie net and wire them to the new logic, connect the output, and rename the
-cell, so that the project's checks count it as logic. Leave every input that
+tie net and wire them to the new logic, and connect the output. Keep the cell's
+name, because a rename changes the netlist of the base layers, and list the
+cell in the change's connection table, which the spare check reads. Leave every input that
 the change does not use on the tie net. A spare flop needs its ``CLK`` on the
 nearest leaf net that drives registers of the same branch (not a leaf that
 drives only an SRAM) and a new check of skew and hold at the flop. Keep its
