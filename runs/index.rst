@@ -197,7 +197,7 @@ record beside it has the report lines, the diagnosis and the fix.
      - +5.9 / +4.9 / +5.9 / +5.6 / +12.7 / +11.7
      - not reported
      - drc pass, 0 router violations
-     - 156 / 355 / 104 / 104 cells added by the 1.2 ECO
+     - 156 / 363 / 104 / 104 cells added by the 1.2 ECO (sign-off counts 355 in the update partition, without the eight open revision ties)
 
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.

@@ -168,6 +168,25 @@ lpm_update,setup_slack_ns,0.015951
 lpm_update,synth_cells,15370
 lpm_update,timed_endpoints,15404
 lpm_update,wire_length_um,110411
+lpm_update_metal,bench_idle_end_ns,17025
+lpm_update_metal,bench_idle_start_ns,14977
+lpm_update_metal,bench_latency_cycles,12
+lpm_update_metal,bench_load_end_ns,14707.5
+lpm_update_metal,bench_load_start_ns,6515.5
+lpm_update_metal,bench_lookup_mps,875
+lpm_update_metal,cell_area_um2,2802.14
+lpm_update_metal,core_area_um2,5813.34
+lpm_update_metal,die_area_um2,6490.78
+lpm_update_metal,excepted_endpoints,128
+lpm_update_metal,exceptions,14
+lpm_update_metal,hold_slack_ns,0.005643
+lpm_update_metal,max_delays_ns,1
+lpm_update_metal,period_ns,1
+lpm_update_metal,power_mw,9.17585
+lpm_update_metal,setup_slack_ns,0.016105
+lpm_update_metal,synth_cells,15335
+lpm_update_metal,timed_endpoints,15406
+lpm_update_metal,wire_length_um,111715
 lpm_update_spare,bench_idle_end_ns,17025
 lpm_update_spare,bench_idle_start_ns,14977
 lpm_update_spare,bench_latency_cycles,12
