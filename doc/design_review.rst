@@ -397,8 +397,9 @@ IR drop and idle power with the spares in. The findings are S1 to S7.
      - low
      - The rule now takes the nearest leaf that drives registers of the same
        branch, and keeps ``SE`` and ``SI`` on the tie unless the chains are
-       stitched again. A used spare is renamed, so that the checks count it
-       as logic.
+       stitched again. A used spare was to be renamed; release 1.3 keeps its
+       name instead, since a rename changes the netlist of the base layers,
+       and lists it in the change's connection table.
      - Plan and integration notes
    * - S6
      - The two revisions of the top placed groups of one name up to 300 um
@@ -413,3 +414,77 @@ IR drop and idle power with the spares in. The findings are S1 to S7.
      - low
      - Corrected, and the distances added.
      - Plan, section Spare cells and revision
+
+Release 1.3 review
+------------------
+
+The write-error flag and the revision change of release 1.3 were given, with
+the requirements, the plan, the interface, the RTL and model patches, the
+connection table, the ECO script and its results, to a reviewer who had not
+worked on them. The reviewer worked these cases through the RTL patch, the
+1.3 netlist, DEF and SPEF and the cells' Liberty, with timing sessions of one
+corner each: a refused write followed at once by a read of ``STATUS``, a
+register reset in the middle of an access, the access in the first cycle after
+the register reset ends, a core reset with pushes refused, hold at FF on the
+new flop with its clock leaf, the used spares' distance from the logic they
+join, the bit 0 swap, the group tie nets that still hold the unused spares,
+and idle power with the new flop clocked. The gate cones of the flag and of
+``prdata[4]`` were compared with the RTL equations over every input
+combination (no difference; 1,536 differences when pointed at the 1.2 net, so
+the comparison can fail). Hold at the flop is 26.7 ps at FF, the bit 0 swap
+uses V1, M2, V2 and an M3 extension and leaves nothing on the TIELO's pin, the
+tie nets are whole, and the flop adds about 0.3 uW of idle power. The findings
+are W1 to W5, all in the plan, the interface and the ECO script's reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 9 35 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan gave the wire from ``spare_g13`` to ``spare_g04`` as about
+       30 um. Held to M4 and blocked by the FIFO macros, it runs 53 um around
+       their north end, and the flag term adds 86 ps at SS on ``prdata[4]``.
+     - low
+     - Plan corrected. The path keeps about 2 ns of slack.
+     - ``new_paths.rpt`` of the change; slack item of ``lpm_update_metal``
+   * - W2
+     - The clock leaf ``clknet_leaf_5_reg_clk`` was taken up and routed
+       again whole, where the plan spoke of a short branch. Its other sinks
+       move by -0.65 to +0.51 ps at FF.
+     - low
+     - Kept, since the shift is under 1 ps and the register clock's skew
+       stays at 3.8 ps. The plan now says that the leaf is rerouted.
+     - Clocks item of ``lpm_update_metal``; flat timing of both 1.3 tops
+   * - W3
+     - The plan said a set is never lost and the interface that each set is
+       reported by exactly one read. A read whose setup edge is the last one
+       before a register reset clears the flag and then returns 0.
+     - low
+     - Interface and plan corrected: at most one read, and a register reset
+       before the read completes discards the flag.
+     - Revision run of the 1.3 bench (``STATUS`` read held through a
+       register reset)
+   * - W4
+     - The plan's count of faults that scan loses was wrong (five gates feed
+       only the flop, not six) and left out the two gates that carry the
+       flop's value to ``prdata[4]``.
+     - low
+     - Plan corrected.
+     - Plan, section Write-error flag
+   * - W5
+     - The plan's estimate gave 0 cells added and removed, where sign-off
+       reads 1 and 1, and named 32 register-port flops on the clock leaf
+       where there are 30 and two FIFO flops. The reviewer also read M1 as
+       unchanged.
+     - low
+     - Plan corrected. Sign-off counts only cells with a connected pin, so
+       the bit 0 swap shows as one added and one removed cell; its
+       base_layers and placement items show that no cell changed. M1 does
+       change: a probe with M1 held failed on 20 new V1 landings.
+     - Frozen and goals items of ``lpm_update_metal``
+

@@ -280,8 +280,9 @@ It is set by the completion of every write access with ``reg_pslverr`` high:
 a refused push, and a write to ``ID``, ``STATUS``, ``RSP0``, ``RSP1`` or an
 unlisted address. Reads never set it, including reads that complete with
 ``reg_pslverr`` high. A read of ``STATUS`` returns the flag and clears it, so
-each set is reported by exactly one read. In releases 1.0 to 1.2 the bit
-reads 0.
+each set is reported by at most one read. A register reset that comes before
+the next ``STATUS`` read completes discards the flag. In releases 1.0 to 1.2
+the bit reads 0.
 
 Use the flag where the bus between you and the block cannot return
 ``reg_pslverr`` to software, for example behind a bridge that posts writes.
@@ -309,8 +310,9 @@ The cases in which a set, a clear and a reset meet are these:
        reset ends
      - Sets the flag.
    * - A read of ``STATUS`` that waits through a register reset
-     - Returns 0, because the reset clears the flag before the read
-       completes.
+     - Returns 0. The flag is cleared by the reset, or by the read itself
+       when the reset starts right after the read's setup phase, and the
+       read data is taken again when the reset ends.
    * - Core reset, initialisation or flush
      - Do not change the flag. Pushes refused in that time set it.
    * - A push that completes up to 30 ns after ``core_rst_n`` falls without

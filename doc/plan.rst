@@ -1454,7 +1454,8 @@ The flag is a register in ``lpm_apb_port``. It is set at the edge that
 completes a write with ``reg_pslverr`` high, and cleared at the edge that
 takes the read data of a ``STATUS`` read, which is the edge before the read
 completes. Nothing else can complete between those two edges, so a read
-returns the flag and a set is never lost. The register reset clears it through
+returns the flag, and a set is lost only to a register reset that comes before
+a read completes. The register reset clears it through
 ``ready``, which is the complement of the register reset and comes from a flop
 of its own.
 
@@ -1503,8 +1504,12 @@ The access decode stands near (52, 74) um and ``prdata[4]`` near (28, 77) um.
 Group ``spare_g13`` at (54, 67) um is within 11 um of every net that the flag
 reads, and group ``spare_g04`` at (24, 67) um is within 14 um of
 ``prdata[4]`` and its OR3. The flag and its next state use ``spare_g13``, and
-the OR into ``prdata[4]`` uses ``spare_g04``, so that a single wire of about
-30 um crosses between them.
+the OR into ``prdata[4]`` uses ``spare_g04``, so that a single wire crosses
+between them. The two command and response FIFO macros stand between the
+groups and block M1 to M4, and the change is held to M4, so that wire runs
+north around them, 53 um in all (run r16). With the 13 um from ``spare_g04``
+back to ``prdata[4]``, the flag term adds 86 ps to the path into
+``prdata[4]`` at SS, against about 2 ns of slack.
 
 .. list-table:: Spare cells used
    :header-rows: 1
@@ -1545,17 +1550,22 @@ Clock and scan
 ``reg_clk`` has no clock gate in the update partition, so every leaf of its
 tree runs while accesses run. The flop's ``CLK`` joins
 ``clknet_leaf_5_reg_clk``, whose buffer stands 2 um from the flop and which
-drives 32 flops of the register port. A 33rd sink this near the buffer adds
-one clock pin and a short branch to the leaf. Skew and hold at the flop are
-checked after the change at FF and SS.
+drives 30 flops of the register port and two of the command FIFO. The leaf
+stays below M4, so the change takes up its wire and routes it again with the
+new sink, on M2 and M3. Its other sinks' clock arrivals move by -0.65 to
++0.51 ps at FF, and the register clock's skew stays at 3.8 ps (run r16).
+Skew and hold at the flop are checked after the change at FF and SS.
 
 The flop stays out of scan, as the spare groups were planned. A place in chain
 9 would move two connections, lengthen the chain by one and change the chain
 table and every test pattern of that chain. Out of the chain, the flag is
 still reset by the register reset, read through ``STATUS`` and observed at the
 scan flop ``prdata[4]``. Scan loses the stuck-at faults of the flop and of the
-six gates that only feed it. Chain 9 and the scan shift simulation stay as in
-1.2.
+five gates that only feed it. A pattern with one capture also cannot test
+``spare_g13_inv_1`` and ``spare_g13_nand2_1``, which carry the flop's value,
+and half of the AO22's pin faults are redundant because its inputs are paired.
+A pattern with two captures (a refused write, then a ``STATUS`` read) reaches
+the first two. Chain 9 and the scan shift simulation stay as in 1.2.
 
 Revision bit 0
 ~~~~~~~~~~~~~~
@@ -1577,7 +1587,9 @@ Estimate
    * - Item
      - Estimate
    * - Cells added, removed, moved, resized
-     - 0
+     - 0 in the layout. Sign-off's figures, which count only cells with a
+       connected pin, read 1 added and 1 removed, because the bit 0 swap
+       connects ``u_bit0_other`` and leaves ``u_bit0_tie`` open
    * - Nets with new or removed pins
      - 20: the six nets read above, ``clknet_leaf_5_reg_clk``, the tie nets of
        ``spare_g13`` and ``spare_g04``, ``revision_net_59``, and ten new nets
@@ -1586,14 +1598,16 @@ Estimate
      - those 20, and no neighbour, since the wiring of every other net is
        held (goal 30)
    * - Layers changed
-     - M1 (pin access), V1, M2, V2, M3, and V3 and M4 for the crossing wire
-       and the clock branch
+     - M1 (landings of the new V1 cuts on the cells' pins), V1, M2, V2, M3,
+       and V3 and M4 for the crossing wire
    * - Layers unchanged
      - V4, M5, V5 and M6, which the partition's wiring and grid use, and
        nothing above M6, which the partition does not use
 
 Only the masks of M1 to M4 and V1 to V3 change. The new paths run at
-``reg_clk`` (5 ns), and the longest goes through six gates and the 30 um wire.
+``reg_clk`` (5 ns), and the longest goes through six gates and the crossing
+wire. Run r16 met the estimate: 20 nets rerouted, no neighbour moved, and M2 to
+M4 and V1 to V3 changed, with V1 landings on M1.
 
 Power grid
 ----------
