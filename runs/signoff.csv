@@ -73,6 +73,25 @@ lpm_top_eco,setup_slack_ns,0.077185
 lpm_top_eco,synth_cells,3968
 lpm_top_eco,timed_endpoints,8418
 lpm_top_eco,wire_length_um,344891
+lpm_top_metal,bench_idle_end_ns,17025
+lpm_top_metal,bench_idle_start_ns,14977
+lpm_top_metal,bench_latency_cycles,12
+lpm_top_metal,bench_load_end_ns,14707.5
+lpm_top_metal,bench_load_start_ns,6515.5
+lpm_top_metal,bench_lookup_mps,875
+lpm_top_metal,cell_area_um2,1253.41
+lpm_top_metal,core_area_um2,246520
+lpm_top_metal,die_area_um2,275188
+lpm_top_metal,excepted_endpoints,8
+lpm_top_metal,exceptions,6
+lpm_top_metal,hold_slack_ns,0.01268
+lpm_top_metal,max_delays_ns,1
+lpm_top_metal,period_ns,1
+lpm_top_metal,power_mw,156.828
+lpm_top_metal,setup_slack_ns,0.077185
+lpm_top_metal,synth_cells,3968
+lpm_top_metal,timed_endpoints,8418
+lpm_top_metal,wire_length_um,344947
 lpm_top_short,bench_idle_end_ns,17025
 lpm_top_short,bench_idle_start_ns,14977
 lpm_top_short,bench_latency_cycles,12
@@ -111,6 +130,25 @@ lpm_top_short_eco,setup_slack_ns,0.108683
 lpm_top_short_eco,synth_cells,3968
 lpm_top_short_eco,timed_endpoints,8418
 lpm_top_short_eco,wire_length_um,342996
+lpm_top_short_metal,bench_idle_end_ns,17025
+lpm_top_short_metal,bench_idle_start_ns,14977
+lpm_top_short_metal,bench_latency_cycles,12
+lpm_top_short_metal,bench_load_end_ns,14707.5
+lpm_top_short_metal,bench_load_start_ns,6515.5
+lpm_top_short_metal,bench_lookup_mps,875
+lpm_top_short_metal,cell_area_um2,1254.23
+lpm_top_short_metal,core_area_um2,246520
+lpm_top_short_metal,die_area_um2,253172
+lpm_top_short_metal,excepted_endpoints,8
+lpm_top_short_metal,exceptions,6
+lpm_top_short_metal,hold_slack_ns,0.011689
+lpm_top_short_metal,max_delays_ns,1
+lpm_top_short_metal,period_ns,1
+lpm_top_short_metal,power_mw,156.848
+lpm_top_short_metal,setup_slack_ns,0.108683
+lpm_top_short_metal,synth_cells,3968
+lpm_top_short_metal,timed_endpoints,8418
+lpm_top_short_metal,wire_length_um,343054
 lpm_top_short_spare,bench_idle_end_ns,17025
 lpm_top_short_spare,bench_idle_start_ns,14977
 lpm_top_short_spare,bench_latency_cycles,12
