@@ -133,3 +133,130 @@ reads 77.8 ps mean and 86.0 ps at most (1.2: 77.7 and 85.8), and its skew
 The picture ``runs/lpm_update_metal_change.png`` shows the used spares and the
 rewired nets. The crossing wire runs along the north edge, above the two FIFO
 macros that stand between the groups.
+
+Review
+------
+
+A reviewer who had not worked on the change worked the cases of the plan's
+review through the RTL patch, the 1.3 netlist, DEF, SPEF and Liberty (doc
+design review, section Release 1.3 review). No functional or timing fault was
+found: the gate cones equal the RTL equations over all 2^24 input combinations,
+hold at the new flop is +26.7 ps at FF, the bit 0 swap left nothing on the
+TIELO's pin, both tie nets are whole, and the flop adds about 0.3 uW of idle
+power. Findings W1 to W5 corrected the plan and the interface: the crossing
+wire is 53 um (it runs around the FIFO macros, +86 ps at SS on ``prdata[4]``),
+the clock leaf is rerouted whole (its sinks move by under 1 ps), a register
+reset can discard a set flag, the scan loss was miscounted, and sign-off's cell
+figures read 1 and 1.
+
+A probe with M1 also held in the frozen table failed on the 20 new V1 landings
+(``fail layer/M1: 20 changes: _03648_ (VIA12 new at 54.297 76.185) ...``), so
+M1 stays among the changed layers.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Configuration
+     - Verdict
+     - Notes
+   * - ``lpm_update_metal``
+     - SIGNOFF PASS, 30 checks
+     - setup +16.1 ps, hold +5.6 ps, IR 0.484%, ``nets_rerouted`` 20,
+       ``cells_added`` 1, ``cells_removed`` 1, frozen 18 of 18 items with
+       V4 to M9 held; mutants 29 of 30 and 19 of 20
+   * - ``lpm_top_metal``
+     - SIGNOFF PASS, 31 checks
+     - setup +77.2 ps, hold +12.7 ps, frozen 24 of 24 items with every layer
+       held, 0 cells and 0 nets changed; whole run 26 minutes
+   * - ``lpm_top_short_metal``
+     - SIGNOFF PASS, 31 checks
+     - setup +108.7 ps, hold +11.7 ps, frozen 24 of 24 items, 0 cells and 0
+       nets changed
+
+The first run of the base top stopped its frozen check with ``error run:
+frozen.start is the final layout itself``, since the 1.3 top's DEF was a byte
+copy of the 1.2 one. The 1.3 DEF now starts with a comment line that names
+its release, and the check then compared all 17 layers and found none
+changed.
+
+Sign-off counts ``cells_added 1`` and ``cells_removed 1`` in the update
+partition. Its counts leave out cells with no connected pin, as the eight open
+revision ties showed in 1.2 (r15): the swap connects ``u_bit0_other`` and
+leaves ``u_bit0_tie`` open. The DEF comparison and the base_layers and
+placement items show that no cell changed, and the goals allow 1 with that
+reason.
+
+The first mutant draw of the update partition left two survivors in the
+register port: ``status_read`` stuck at 1 (an idle bus on the ``STATUS``
+address would clear the flag) and ``paddr[6]`` in the ``RSP1`` decode (an
+unlisted read would pop a response). The bench gained an idle-bus case and
+unlisted reads one address bit away from each register, and catches both
+(``STATUS[4] after idle cycles with the STATUS address, read and write read 0,
+expected 1``). Two survivors remain, both there in 1.2: the root clock gate's
+enable stuck at 1, which no port shows, and ``u_sequencer.found`` stuck at 1 in
+the stash response logic.
+
+Project checks on the 1.3 tops
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Base
+     - Short
+   * - Flat timing, func SS and FF
+     - setup +68.4 ps, hold +5.9 ps
+     - setup +68.4 ps, hold +5.9 ps
+   * - Flat timing, shift SS and FF
+     - setup +799.4 ps, hold +5.9 ps
+     - the same
+   * - Clock insertion and skew, flat
+     - ``core_clk`` 314.3 to 343.4 ps, 29.1 ps; ``reg_clk`` 3.3 ps
+     - 313.9 to 353.7 ps, 39.7 ps; 3.3 ps
+   * - IR with the worst partition
+     - 2.126% VDD, 2.170% VSS (top and ``lpm_update_metal``)
+     - 2.126%, 2.170%
+   * - Idle ratio
+     - 8.77% (3.543 of 40.420 mW)
+     - 8.79% (3.556 of 40.440 mW)
+   * - Scan shift, all ten chains
+     - pass, chain 9 242 flops as in 1.2
+     - pass
+   * - Four-state, ``ID`` 0x4C504D03
+     - pass
+     - pass
+   * - SLVT share
+     - 9.14%
+     - 9.14%
+   * - Floorplan check
+     - pass (8 spare flops outside the chains)
+     - pass
+   * - Spare check, used spares out of the counts
+     - update 170 free and 10 used spares, 17.1 um largest distance, revision
+       0x03; top 133.2 um
+     - top 135.3 um
+   * - The two 1.3 tops compared
+     - pass, 5 items
+     -
+
+The spare check fails on the 1.3 partition read as 1.2 (``fault revision bit
+0: TIEHIx1_ASAP7_75t_R drives it``, and the used spares off their tie nets),
+and the 1.1 ECO script refuses the 1.2 database (``make eco-refuse-check``).
+
+Open
+----
+
+- Sign-off's cell figures read 1 added and 1 removed for a change with none,
+  and the goals allow that count.
+- The flag's flop is out of scan, so single-capture patterns do not test it or
+  the two gates that carry its value.
+- The clock leaf of the flop was rerouted whole, not only given a branch.
+- Two mutants of 1.2's draw still survive (clock gate enable, sequencer).
+- The bench writer compared one patched RTL package file with its original.
+- No gate-level simulation ran the new bench cases beyond sign-off's gatesim.
