@@ -200,7 +200,7 @@ record beside it has the report lines, the diagnosis and the fix.
      - 156 / 363 / 104 / 104 cells added by the 1.2 ECO (sign-off counts 355 in the update partition, without the eight open revision ties)
 
    * - `r16 <r16_metal_change.rst>`_ write-error flag and revision 0x03 in the metal layers of the 1.2 update partition, sign-off of the three 1.3 levels
-     - see README, Release 1.3
+     - ``a909e14`` to ``29467e4``
      - metal-only change of the update partition, three SIGNOFF PASS, project checks pass
      - +16.1 / +77.2 / +108.7 (update, 1.3 tops)
      - 0
@@ -208,6 +208,16 @@ record beside it has the report lines, the diagnosis and the fix.
      - not reported
      - drc pass, 0 router violations
      - 0 cells changed, 20 nets rerouted, M2 to M4 and V1 to V3
+
+   * - `r17 <r17_release.rst>`_ release run of 1.3, ``make signoff`` with the release bars
+     - ``29467e4``
+     - every level of 1.0, 1.2 and 1.3 and all eight tops SIGNOFF PASS, project checks pass
+     - +16.1 / +77.2 / +108.7 (1.3 update partition and tops)
+     - 0
+     - +5.6 / +12.7 / +11.7
+     - not reported
+     - drc pass, 0 router violations
+     - 0 cells changed in the layout, 20 nets rerouted
 
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.

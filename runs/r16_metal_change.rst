@@ -6,8 +6,12 @@ Release 1.3 adds the sticky write-error flag ``STATUS[4]`` and reads
 alone (Raiatea-LPM plan, section Write-error flag). The change ran on the 1.2
 final database of the update partition, and the two 1.3 tops are the 1.2 tops
 with that partition. This record covers the patches, the bench, the layout
-change, the review and the sign-off runs of the three 1.3 levels, on the tree
-of the commit that the README names for 1.3.
+change, the review and the sign-off runs of the three 1.3 levels. They ran on
+the working tree between ``a909e14`` and ``29467e4``. The layout change and
+its DEF did not change in that span, and the release run r17 of ``29467e4``
+rebuilt the update partition's DEF byte for byte. The update partition's last
+sign-off run took the bench of ``a009520``, and the tops' runs the bench
+before it, which lacked the two cases of the mutant fix.
 
 Patches and bench
 -----------------

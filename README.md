@@ -28,20 +28,22 @@ the pins, outline, partitions' places, latency or rate of 1.0.
 
 ## Release 1.3
 
-All three 1.3 levels gave **SIGNOFF PASS** in run r16, on the tree of the
-commit that adds this section, and the project's own checks passed on both
-1.3 tops. The release run with the release bars is recorded in
-[doc/release.rst](doc/release.rst) once it has run; until then 1.3 is not
-called released here. Nothing is left in [signoff/pending](signoff/pending).
+All three 1.3 levels are **signed off**. Release 1.3 is commit `29467e4`.
+`make signoff` with the release bars passed on a clean checkout of it (r17):
+every level of 1.0, 1.2 and 1.3 and all eight tops (1.0, 1.1, 1.2 and 1.3 of
+both revisions) gave **SIGNOFF PASS**, and the project's own checks passed for
+all eight tops, in 3 hours 38 minutes with at most 26.9 GB in use. See the
+[release note](doc/release.rst), which names the changed layers. Nothing is
+left in [signoff/pending](signoff/pending).
 
-- `lpm_update_metal` gave **SIGNOFF PASS** with 30 checks passed, and
-  `lpm_top_metal` and `lpm_top_short_metal` with 31, among them equivalence
+- `lpm_update_metal` gave **SIGNOFF PASS** with 31 checks passed, and
+  `lpm_top_metal` and `lpm_top_short_metal` with 32, among them equivalence
   with the resynthesized 1.3 netlists, the 1.3 testbench and its mutants, and
   a frozen table against each 1.2 database that holds the base layers, ports,
   pins, pin order, outline, placement, clock tree and every layer that the
   change does not touch (V4 and above in the partition, every layer in the
-  tops) (r16).
-- Only M1 to M4 and V1 to V3 of the update partition change. The change
+  tops) (r16, r17).
+- The 1.2 base layers are used unchanged. Only M1 to M4 and V1 to V3 of the update partition change. The change
   rerouted 20 nets against the plan's estimate of 20 (goal 30) and moved no
   neighbour.
 - The 1.3 views, with a spare table for each level that marks the used
@@ -70,6 +72,11 @@ called released here. Nothing is left in [signoff/pending](signoff/pending).
 | Clock insertion delay and skew, flat | 595 ps, 100 ps | `core_clk` 314.3 to 343.4 ps, skew 29.1 ps | 313.9 to 353.7 ps, 39.7 ps | r16 |
 | Static IR drop with the worst partition | 3% per rail | 2.126% (VDD), 2.170% (VSS) | 2.126%, 2.170% | r16 |
 | Spare cells after the change | plan's distance | update 170 free and 10 used, 17.1 um; top 133.2 um | top 135.3 um | r16 |
+| `make signoff`, every level of 1.0 to 1.3 and all eight tops | 5 hours | 3 hours 38 minutes, at most 26.9 GB in use | in the same run | r17 |
+
+The figures of 1.3 come from r16, on the tree up to `29467e4`, and the release
+run r17 of `29467e4` gave the same. Only what the change can move is listed;
+everything else is as in 1.2 below.
 
 ## Release 1.2
 
