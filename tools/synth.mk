@@ -66,3 +66,20 @@ synth-$(1)_metal: build/$(1)_metal/synth/$(1).v
 endef
 
 $(foreach level,$(METAL_SYNTH_LEVELS),$(eval $(call synth_metal_level,$(level))))
+
+# Every level of the 1.1 GHz grade, from the 1.3 copy's RTL at the grade's constraints
+define synth_grade_level
+build/$(1)_$(GRADE)/synth/$(1).v: tools/synth.tcl constraints/$(1)_$(GRADE).func.sdc build/eco_metal/rtl.sha256
+	@mkdir -p $$(@D)
+	@rm -f $$@ $$(@D)/counts.txt
+	@echo "synth: $(1) of the $(GRADE) grade, log in $$(@D)/synth.log"
+	@(SYNTH_MANIFEST=build/eco_metal/design.json SYNTH_SDC=constraints/$(1)_$(GRADE).func.sdc \
+	  $$(GATESYN) tools/synth.tcl $(1) $$(@D); echo $$$$? > $$(@D)/synth.rc) 2>&1 | tee $$(@D)/synth.log
+	@exit $$$$(cat $$(@D)/synth.rc)
+
+.PHONY: synth-$(1)_$(GRADE)
+synth-$(1)_$(GRADE): build/$(1)_$(GRADE)/synth/$(1).v
+	@cat build/$(1)_$(GRADE)/synth/counts.txt
+endef
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_grade_level,$(level))))

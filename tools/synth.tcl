@@ -101,8 +101,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Functional constraints at the slow corner
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# Functional constraints at the slow corner, of a speed grade where SYNTH_SDC names them
+set sdc_file constraints/$level.func.sdc
+if {[info exists env(SYNTH_SDC)]} {
+    set sdc_file $env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the mean clock arrival at the registers, which the constraints
 # can name only once the tree is built. Zero latency gives synthesis the same reference.
