@@ -1,0 +1,71 @@
+# Update partition, 1.1 GHz grade, functional mode
+
+# Clocks
+create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_clock_uncertainty -setup 27.3 [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks reg_clk]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk reg_clk}]
+
+# Scan enable is low in functional operation. Holding it removes the shift paths and the
+# scan gating of the FIFO RAM enables from this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The FIFO RAMs have a typical view only, so their delays take a 10% derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set register_edge [at_mean_arrival reg_clk]
+
+# Class, table and settings traffic, 160 ps inside the partition on each side
+# The setup uncertainty is charged once, by the timer, so the delay is 909 - 27.3 - 160 ps.
+set core_inputs [get_ports {
+  core_rst_n scan_en scan_in[0]
+  uq_grant ua_valid ua_data
+  tbl_ready tbl_rvalid tbl_rdata tbl_rerr
+}]
+set core_outputs [get_ports {
+  scan_out[0]
+  uq_valid uq_class uq_op uq_way uq_bucket uq_slot uq_stash uq_data
+  cfg_len tbl_valid tbl_op tbl_addr tbl_wdata
+}]
+set_input_delay {*}$core_edge -max 721.7 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 721.7 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# Register port and its scan chain, 2.0 ns at the chip pins plus the top's feed-through wires
+set register_inputs [get_ports {reg_psel reg_penable reg_pwrite reg_paddr reg_pwdata scan_in[1]}]
+set register_outputs [get_ports {reg_prdata reg_pready reg_pslverr scan_out[1]}]
+set_input_delay {*}$register_edge -max 2300 $register_inputs
+set_input_delay {*}$register_edge -min 0 $register_inputs
+set_output_delay {*}$register_edge -max 2300 $register_outputs
+set_output_delay {*}$register_edge -min 0 $register_outputs
+
+# Register reset
+# reg_rst_n is asynchronous and enters a synchroniser on reg_clk, so its wire is bounded
+# to one core period and has no hold check. The zero input delay only starts the bound at
+# the pin.
+set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Clock crossings
+# The clocks are asynchronous. Gray pointers, the flush request and acknowledge and core
+# ready cross only into synchronisers, so each path is bounded to one core period, which
+# keeps the skew between Gray bits below one period of either clock, and has no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
