@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 LEVELS := lpm_class lpm_update lpm_top
+
 BUILD := build
 
 # Release 1.1 tops, made by a functional ECO on each revision's released layout
@@ -22,8 +23,16 @@ SPARE_ROOT := $(BUILD)/spare_root
 METAL_PARTITION_FOLDERS := lpm_update_metal
 METAL_TOP_FOLDERS := lpm_top_metal lpm_top_short_metal
 METAL_ROOT := $(BUILD)/metal_root
-partition_folder = $(if $(filter $(2),$(SPARE_TOP_FOLDERS)),$(1)_spare,$(if $(filter $(2),$(METAL_TOP_FOLDERS)),$(if $(filter lpm_update,$(1)),$(1)_metal,$(1)_spare),$(1)))
-folder_root = $(if $(filter $(1),$(SPARE_TOP_FOLDERS)),$(abspath $(SPARE_ROOT)),$(if $(filter $(1),$(METAL_TOP_FOLDERS)),$(abspath $(METAL_ROOT)),$(BUILD_ROOT)))
+
+# Release 2.0 levels, the 1.1 GHz grade, laid out again from the 1.3 RTL at every level
+# The 2.0 tops read the 2.0 partitions, which a build root of their own holds under the
+# partitions' names.
+GRADE := 1100mhz
+GRADE_PARTITION_FOLDERS := lpm_class_$(GRADE) lpm_update_$(GRADE)
+GRADE_TOP_FOLDERS := lpm_top_$(GRADE) lpm_top_short_$(GRADE)
+GRADE_ROOT := $(BUILD)/grade_root
+partition_folder = $(if $(filter $(2),$(SPARE_TOP_FOLDERS)),$(1)_spare,$(if $(filter $(2),$(METAL_TOP_FOLDERS)),$(if $(filter lpm_update,$(1)),$(1)_metal,$(1)_spare),$(if $(filter $(2),$(GRADE_TOP_FOLDERS)),$(1)_$(GRADE),$(1))))
+folder_root = $(if $(filter $(1),$(SPARE_TOP_FOLDERS)),$(abspath $(SPARE_ROOT)),$(if $(filter $(1),$(METAL_TOP_FOLDERS)),$(abspath $(METAL_ROOT)),$(if $(filter $(1),$(GRADE_TOP_FOLDERS)),$(abspath $(GRADE_ROOT)),$(BUILD_ROOT))))
 
 # tool recipes
 include tools/synth.mk
@@ -39,6 +48,7 @@ include scripts/revisions.mk
 include scripts/eco.mk
 include scripts/spares.mk
 include scripts/metal.mk
+include scripts/grade.mk
 
 .PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff handoff
 

@@ -472,3 +472,46 @@ proc check_routing {report} {
   close $channel
   return $count
 }
+
+# Draw each pin of a placement file with its recorded shape
+# The file holds one pin_shape line for each box, in database units.
+proc read_pin_shapes {path} {
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[string index [string trim $line] 0] in {"#" ""}} continue
+    lassign $line command name layer x_min y_min x_max y_max status
+    if {$command ne "pin_shape"} {
+      error "$path: unreadable line: $line"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$path names $name, which the design does not have"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus $status
+    incr count
+  }
+  close $channel
+  return $count
+}
+
+# Record the shapes of every placed pin, for a later layout of the same outline
+proc write_pin_shapes {path} {
+  set channel [open $path w]
+  puts $channel "# Pin shapes of the $::level floorplan in database units, written by its floorplan stage"
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $channel [list pin_shape [$bterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bpin getPlacementStatus]]
+      }
+    }
+  }
+  close $channel
+}

@@ -10,6 +10,11 @@ set build_root $::env(BUILD_ROOT)
 source $flow_dir/$level/settings.tcl
 source $flow_dir/common.tcl
 
+# Settings of a speed grade, read last
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $flow_dir/$level/$::env(GRADE).tcl
+}
+
 # Read technology and cell layouts, for a stage that starts from the netlist
 proc read_physical_views {} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef

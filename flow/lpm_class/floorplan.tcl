@@ -23,6 +23,12 @@ set die_width [round_near [expr {$core_width + 2 * $margin}] 1.728]
 set core_width [expr {$die_width - 2 * $margin}]
 set die_height [expr {max([round_near [expr {$core_area / $core_width + 2 * $margin}] 2.16],
                           [round_up [expr {$stack_height + 2 * $margin}] 2.16])}]
+
+# Keep a given outline instead, so that a later layout drops into the same place of the top
+if {[llength $DIE_SIZE]} {
+  lassign $DIE_SIZE die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+}
 set core_height [expr {$die_height - 2 * $margin}]
 set channel [expr {($core_width - $columns * $ram_width) / $channels}]
 if {$channel < $TAP_ROW_MIN_WIDTH + 2 * $MACRO_ROWS_HALO} {
@@ -63,7 +69,13 @@ foreach ram $rams {
 }
 
 # Put every pin on the spine-facing edge, the clock at mid-height
-constrain_pin_sides $PIN_SIDES
-place_pin -pin_name core_clk -layer $IO_PLACER_H \
-  -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+# A layout of a given outline takes the pins of the placement file instead.
+if {$PIN_PLACEMENT ne ""} {
+  puts "Pins drawn from $PIN_PLACEMENT: [read_pin_shapes $PIN_PLACEMENT]"
+} else {
+  constrain_pin_sides $PIN_SIDES
+  place_pin -pin_name core_clk -layer $IO_PLACER_H \
+    -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+  place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+  write_pin_shapes $::env(STAGE_DIR)/pin_shapes.tcl
+}

@@ -17,6 +17,12 @@ set core_width [expr {$core_area / sqrt($core_area * $CORE_ASPECT_RATIO)}]
 set die_width [round_near [expr {$core_width + 2 * $margin}] 1.728]
 set core_width [expr {$die_width - 2 * $margin}]
 set die_height [round_near [expr {$core_area / $core_width + 2 * $margin}] 2.16]
+
+# Keep a given outline instead, so that a later layout drops into the same place of the top
+if {[llength $DIE_SIZE]} {
+  lassign $DIE_SIZE die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+}
 set core_height [expr {$die_height - 2 * $margin}]
 puts [format "Core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
   $core_width $core_height $cell_area $macro_area]
@@ -37,5 +43,11 @@ foreach ram $rams x [list [expr {$centre_x - $ram_width}] $centre_x] orient {R0 
 }
 
 # Put the pins on their edges by interface
-constrain_pin_sides $PIN_SIDES
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+# A layout of a given outline takes the pins of the placement file instead.
+if {$PIN_PLACEMENT ne ""} {
+  puts "Pins drawn from $PIN_PLACEMENT: [read_pin_shapes $PIN_PLACEMENT]"
+} else {
+  constrain_pin_sides $PIN_SIDES
+  place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+  write_pin_shapes $::env(STAGE_DIR)/pin_shapes.tcl
+}

@@ -17,6 +17,11 @@ set IO_PLACER_H M6
 set IO_PLACER_V M5
 set PIN_SIDES {reg_* north uq_* west cfg_* west ua_* east * south}
 
+# A given outline {width height} in um and a pin placement file, both empty to size the
+# outline from the netlist and place the pins
+set DIE_SIZE {}
+set PIN_PLACEMENT {}
+
 # Taps
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
