@@ -107,10 +107,11 @@ REVISIONS_lpm_top := short
 revision_folder = $(if $(2),$(1)_$(2),$(1))
 revision_inputs_floorplan = $(BUILD)/$(1)/floorplan/pin_shapes.tcl
 revision_inputs_scan_stitch = $(BUILD)/$(1)/scan_stitch/scan_order.tcl
-TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision)) $(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS)
+TOP_FOLDERS := lpm_top $(foreach revision,$(REVISIONS_lpm_top),lpm_top_$(revision)) $(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS) \
+  $(GRADE_TOP_FOLDERS)
 
-# Revision of a top folder, empty for the base: an ECO folder takes its released revision's
-folder_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(patsubst %_metal,%,$(patsubst %_spare,%,$(patsubst %_eco,%,$(1))))))
+# Revision of a top folder, empty for the base: an ECO or grade folder takes its revision's
+folder_revision = $(patsubst lpm_top_%,%,$(filter-out lpm_top,$(patsubst %_$(GRADE),%,$(patsubst %_metal,%,$(patsubst %_spare,%,$(patsubst %_eco,%,$(1)))))))
 
 # Side files of the base's stages
 $(BUILD)/lpm_top/floorplan/pin_shapes.tcl: $(BUILD)/lpm_top/floorplan/lpm_top.odb

@@ -1,6 +1,6 @@
 # Input pin loads of the top's timing models against flat timing
 
-LOAD_PROBE_FOLDERS := $(filter-out $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS),$(TOP_FOLDERS))
+LOAD_PROBE_FOLDERS := $(filter-out $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS) $(GRADE_TOP_FOLDERS),$(TOP_FOLDERS))
 LOAD_PROBE_CORNERS := ss ff
 LOAD_PROBE_DRIVER := BUFx4_ASAP7_75t_R
 LOAD_PROBE_SIDES := model driven ideal
