@@ -1936,3 +1936,211 @@ r07 and r08.
 The measured idle ratio is above the estimate of about 7%. Of the 3.54 mW
 drawn when idle, the top takes 1.14 mW, each class 0.51 mW and the update
 partition 0.38 mW, and the clock network 1.49 mW of the whole.
+
+Speed grade 1.1 GHz
+-------------------
+
+Release 2.0 runs ``core_clk`` at 0.909 ns (1.1 GHz) at SS, with 27.3 ps of
+setup uncertainty and 10 ps of hold uncertainty, so that the DPU can look up
+at 962.6 M/s with the same floorplan. The function is that of 1.3: the RTL with
+the 1.1, 1.2 and 1.3 patches, the same registers, ``ID`` 0x4C504D03, the
+12-cycle latency and the same SRAMs. The outlines, the partition places, the
+pins of both revisions, the ten scan chains and their ports are those of 1.3.
+``reg_clk`` stays at 5 ns and scan shift at 10 ns. Only the implementation
+changes, and every level is laid out again from its floorplan.
+
+Each level of the grade has its own constraints by mode (``lpm_class_1100mhz``,
+``lpm_update_1100mhz`` and ``lpm_top_1100mhz``), its own build folders and its
+own sign-off configuration, and both tops are built from the same 2.0
+partitions. The write-error flag of 1.3 is ordinary logic of the RTL here and
+joins scan, and the revision tie pairs stay. The spare groups of 1.2 are placed
+by a flow stage between detailed placement and the clock tree, with the same
+mix, count and distances.
+
+Budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+A single-cycle register path loses 88.3 ps against 1.0, that is
+(1,000 - 30) - (909 - 27.3). The port budgets of the top stay those of 1.0 in
+picoseconds, because the neighbours' delays come from the same silicon at the
+same corner, so every path that ends or starts at a block port loses the same
+88.3 ps inside the block. Figures below are rounded down to whole picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 1.0
+     - 2.0
+   * - Core period, setup uncertainty
+     - 1,000 ps, 30 ps
+     - 909 ps, 27.3 ps
+   * - Partition port, inside the partition, each side
+     - 160 ps
+     - 160 ps
+   * - Partition port, external delay in the partition's constraints
+     - 810 ps
+     - 721.7 ps
+   * - Path between partitions, top's wires and repeaters
+     - 500 ps
+     - 411 ps
+   * - Top register to a partition pin, or a partition pin to a top register
+     - 660 ps
+     - 571 ps
+   * - ``lk_`` inputs to stage 0, setup included
+     - 520 ps
+     - 431 ps
+   * - ``lk_ready`` and ``rs_`` outputs from their register
+     - 570 ps
+     - 481 ps
+   * - Enable of a partition's root clock gate
+     - 505 ps
+     - 416 ps
+   * - Reset inputs and clock crossings, ``set_max_delay``
+     - 1,000 ps
+     - 909 ps
+   * - Sustained lookup rate, seven cycles in eight
+     - 875 M/s
+     - 962.6 M/s
+
+The path between partitions keeps its lines of 1.0: 909 less 27.3 less
+2 x 160 less 100 of skew less about 50 of OCV leaves 411.7 ps, and 411 ps is
+the budget. The root gate enable keeps the 280 ps by which the gate is clocked
+ahead of its enable register, and so loses the whole 88.3 ps. The testbench
+draws each half period on its 1 ps time step as 455 ps, so it runs a 910 ps
+clock and measures 961.5 M/s. Every run of the testbench for the grade, the
+power workload among them, is given ``+period_ns=0.909``.
+
+The clock budgets do not change: insertion delay at most 595 ps (250 ps in the
+top up to each partition clock pin, 300 ps inside a partition with its root
+gate, 45 ps margin) and skew at most 100 ps (40 ps inside a partition, 30 ps
+between partition clock pins, 30 ps margin). The tree is the 1.0 tree, so the
+root gate's share stays that of 1.0.
+
+The supply current of the standard cells grows with the clock, while the SRAM
+currents of the specification are fixed figures. Scaling the standard-cell
+share of the 1.3 drop (2.13% on VDD, 2.17% on VSS) by 1.1 gives about 2.4% for
+the top and worst partition together (top 1.86%, update partition 0.53%),
+against the 3% limit and inside the 2.0% and 1.0% shares of each level
+(estimates). The idle ratio moves the other way only through leakage, which
+does not scale with the clock while both the idle and the full-load switching
+power do. More SLVT cells raise the leakage of both, and from 9.1% to about 12%
+SLVT the ratio stays near the 8.8% of 1.3 (estimate), against the 15% limit.
+
+Re-timing of 1.3
+~~~~~~~~~~~~~~~~
+
+The 1.3 final layouts of every level, and the flat block of both revisions,
+were timed again with the grade's constraints before anything was laid out
+(run r18). The worst slack of each class of path at SS in ``func`` was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 16 16
+
+   * - Level
+     - Class of path
+     - Slack (ps)
+     - Failing endpoints
+   * - ``lpm_class``
+     - SEC-DED correction after the read register
+     - -19.9
+     - 52
+   * - ``lpm_class``
+     - Compare and stash into the hit select
+     - +5.5
+     - 0
+   * - ``lpm_class``
+     - Mask and hash into the bucket index
+     - +4.1
+     - 0
+   * - ``lpm_class``
+     - Partition ports in and out
+     - +9.1, +12.3
+     - 0
+   * - ``lpm_class``
+     - Root gate enable
+     - +506.6
+     - 0
+   * - ``lpm_update``
+     - Hash of an expanded entry into the candidate registers
+     - +17.6
+     - 0
+   * - ``lpm_update``
+     - Visited test in the node table
+     - +64.0
+     - 0
+   * - ``lpm_update``
+     - Partition ports in and out
+     - +16.1, +14.5
+     - 0
+   * - ``lpm_top``
+     - Next-hop read register to ``tbl_rdata``
+     - -11.2
+     - 1
+   * - ``lpm_top``
+     - ``lk_`` inputs to stage 0
+     - -2.4
+     - 10
+   * - ``lpm_top``
+     - Next-hop correction into the result registers
+     - +3.6
+     - 0
+   * - ``lpm_top``
+     - ``lk_ready`` and ``rs_`` outputs
+     - +80.8
+     - 0
+   * - Flat block
+     - Worst path, inside a class way
+     - -19.9
+     - 209
+
+Hold at FF kept +5.9 ps in the class, +5.7 ps in the update partition and
++12.7 ps in the top, and +5.9 ps flat. Shift mode has over 5 ns of setup slack
+at every level.
+
+The partitions' 1.0 slacks of +7.6 ps and +16.1 ps belong to port paths held
+to the 160 ps partition budget, which does not change with the period. The
+register paths set the grade. The correction path starts at the read register,
+one stage after the SRAM, whose clock to output of 218 ps in its typical view
+becomes 239.8 ps at SS with the 10% derate and ends at that register with about
+576 ps to spare.
+
+Closure plan
+~~~~~~~~~~~~
+
+Each class of path is closed at its cause, and judged at placement and global
+routing before detailed routing.
+
+- Class correction and compare: threshold voltage first. Timing repair may
+  take SLVT cells on the correction and compare cones, within the 32% share
+  of each level, and sizing follows. The correction logic of two ways already
+  stands in the logic channel between their SRAM columns, beside the read
+  registers, and placement is timing driven with the grade's constraints.
+- Update partition's hash into the candidate registers: the same levers. The
+  visited test has over 60 ps in hand.
+- Top's next-hop read register to ``tbl_rdata``: 571 ps from the register to
+  the update partition's pin. The read registers stand beside the next-hop
+  SRAMs in the east band, so the path crosses the block to the update
+  partition. Repair buffers and sizes the long wire, and the 160 ps inside the
+  partition is untouched.
+- ``lk_`` inputs: 431 ps to stage 0. The stage 0 registers are already SLVT and
+  the ports have their own buffers. Repair sizes the buffers on the way.
+- Root gate enables keep over 300 ps in hand at 0.909 ns.
+- Hold at FF: the faster cells that setup repair takes also cut the hold
+  margin, so hold is repaired at FF in the same sessions as setup at SS, with
+  the hold padding cells of 1.0 and the 5 ps hold margin, and checked flat.
+- Macro and pin placement stay those of 1.3 by rule, so they are not levers.
+- Useful skew is kept in reserve within the skew budget, and used only where a
+  report shows that sizing and threshold voltage do not close a path.
+- Logic moves between pipeline stages only where a report shows that nothing
+  else closes a path. Such a change keeps every cycle at the ports, because the
+  testbench checks a latency of exactly 12 cycles. It is a patch of its own,
+  applied after the 1.3 patches, and is proved equal at the ports by the
+  testbench and at each register by equivalence where the registers keep their
+  meaning.
+
+A period that three well-founded attempts cannot close is listed as open with
+its best slack, the fastest period that does close and the cause, and the
+release of what passes goes on.
