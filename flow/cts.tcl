@@ -41,6 +41,10 @@ repair_timing -setup -skip_pin_swap -setup_margin $SETUP_MARGIN
 mend_hold $HOLD_CELLS $HOLD_MARGIN $SETUP_GUARD [all_inputs -no_clocks]
 repair_timing -hold -hold_margin $HOLD_MARGIN
 
+# Buffer again the ports whose buffers setup repair took out, since every switching port
+# must meet a buffer
+puts "Ports buffered after repair: [buffer_ports_alone $PORT_BUFFER]"
+
 # Legalize the new cells
 global_connect
 detailed_placement

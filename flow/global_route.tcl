@@ -23,6 +23,7 @@ read_tree_constraints
 repair_timing -setup -skip_pin_swap -setup_margin $SETUP_MARGIN
 mend_hold $HOLD_CELLS $HOLD_MARGIN $SETUP_GUARD [all_inputs -no_clocks]
 repair_timing -hold -hold_margin $HOLD_MARGIN
+puts "Ports buffered after repair: [buffer_ports_alone $PORT_BUFFER]"
 legalize_routed
 
 # Count antenna violations
