@@ -295,6 +295,7 @@ define run_flat_timing
 	@cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(call folder_root,$(6)) CONSTRAINTS_DIR=$(abspath constraints) \
 	  FLAT_VIEWS=$(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORT_DIR=. FLAT_CASE=$(5) LAYOUT_THREADS=4 \
 	  FLAT_TOP_FOLDER=$(6) FLAT_TOP_RUN=$(abspath $(call signoff_run_folder,$(6))) \
+	  $(if $(filter $(6),$(GRADE_TOP_FOLDERS)),FLAT_GRADE=$(GRADE)) \
 	  $(LAYOUT_EXE) -exit -no_splash -threads 4 $(abspath flow/flat_timing.tcl) > flat.log 2>&1; \
 	  status=$$?; grep '^flat_timing: \(PASS\|FAIL\)\|^flat_timing: .*\(worst slack\|insertion\)' flat.log; (exit $$status)
 endef
