@@ -49,6 +49,7 @@ include scripts/eco.mk
 include scripts/spares.mk
 include scripts/metal.mk
 include scripts/grade.mk
+include scripts/retime.mk
 
 .PHONY: all synth place route check bench mutants early signoff project-checks power-sources clean-signoff handoff
 

@@ -2097,8 +2097,13 @@ were timed again with the grade's constraints before anything was laid out
      - 209
 
 Hold at FF kept +5.9 ps in the class, +5.7 ps in the update partition and
-+12.7 ps in the top, and +5.9 ps flat. Shift mode has over 5 ns of setup slack
-at every level.
++12.7 ps in the top, and +5.9 ps flat. In shift mode the 909 ps bounds on the
+crossings and resets leave +708.4 ps in the update partition and +792.6 ps in
+the tops, and every other path has several nanoseconds. The short revision's
+top misses nothing: its ``tbl_rdata`` path has +22.2 ps and its ``lk_`` inputs
++41.3 ps. Near misses that the grade must keep are the top's next-hop
+correction into the result registers (+3.6 ps), the class's mask and hash
+(+4.1 ps) and its compare and stash (+5.5 ps).
 
 The partitions' 1.0 slacks of +7.6 ps and +16.1 ps belong to port paths held
 to the 160 ps partition budget, which does not change with the period. The
@@ -2120,13 +2125,15 @@ routing before detailed routing.
   registers, and placement is timing driven with the grade's constraints.
 - Update partition's hash into the candidate registers: the same levers. The
   visited test has over 60 ps in hand.
-- Top's next-hop read register to ``tbl_rdata``: 571 ps from the register to
-  the update partition's pin. The read registers stand beside the next-hop
-  SRAMs in the east band, so the path crosses the block to the update
-  partition. Repair buffers and sizes the long wire, and the 160 ps inside the
-  partition is untouched.
-- ``lk_`` inputs: 431 ps to stage 0. The stage 0 registers are already SLVT and
-  the ports have their own buffers. Repair sizes the buffers on the way.
+- Top's next-hop read register to ``tbl_rdata``: the miss is the next-hop
+  SEC-DED decode between the read register and the ``tbl_rdata`` register,
+  eleven RVT cells in the east band with about 4 ps of wire. It closes by
+  threshold voltage and sizing of the decode, as the class correction does.
+  The ``tbl_rdata`` register's own path to the update partition's pin, within
+  571 ps, had over 120 ps in hand.
+- ``lk_`` inputs: 431 ps to stage 0. The stage 0 ``lookup_key`` registers are
+  RVT in 1.3, and the path holds a hold padding buffer. Repair may take faster
+  registers and buffers there, within what hold at FF leaves.
 - Root gate enables keep over 300 ps in hand at 0.909 ns.
 - Hold at FF: the faster cells that setup repair takes also cut the hold
   margin, so hold is repaired at FF in the same sessions as setup at SS, with

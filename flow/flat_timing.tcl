@@ -9,6 +9,7 @@ set report_dir $::env(FLAT_REPORT_DIR)
 set top_folder $::env(FLAT_TOP_FOLDER)
 set top_run $::env(FLAT_TOP_RUN)
 set case_script [expr {[info exists ::env(FLAT_CASE)] ? $::env(FLAT_CASE) : ""}]
+set grade [expr {[info exists ::env(FLAT_GRADE)] ? $::env(FLAT_GRADE) : ""}]
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 4}]
 set_thread_count $thread_count
 file mkdir $report_dir
@@ -23,6 +24,15 @@ set partitions {
 # Budgets of the plan at the slow corner, ps
 set insertion_limit 595.0
 set skew_limit 100.0
+
+# Top constraints and crossing bound of the speed grade, none for 1.0 to 1.3
+set crossing_bounds {"" 1000 1100mhz 909}
+if {![dict exists $crossing_bounds $grade]} {
+  puts "flat_timing: FAIL, no speed grade $grade"
+  exit 1
+}
+set crossing_bound [dict get $crossing_bounds $grade]
+set top_constraints [expr {$grade eq "" ? "lpm_top.$mode.sdc" : "lpm_top_$grade.$mode.sdc"}]
 
 # Read the cells and macros of one corner
 puts "flat_timing: $top_folder in $mode mode at the $corner corner"
@@ -80,7 +90,10 @@ dict for {level instances} $partitions {
 # Apply the top's constraints of the mode
 # The port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
-source $constraints_dir/lpm_top.$mode.sdc
+if {$grade ne ""} {
+  puts "flat_timing: speed grade $grade, $top_constraints"
+}
+source $constraints_dir/$top_constraints
 
 # Add what the partitions' own constraints hold
 # The bucket SRAMs and FIFO macros have a typical view only, as the top's SRAMs do.
@@ -89,8 +102,8 @@ set_timing_derate -early -cell_delay 0.90 $partition_macros
 set_timing_derate -late -cell_delay 1.10 $partition_macros
 # The register and core clocks meet only in the update partition's synchronisers, which the
 # partition bounds to one core period without a hold check, in both modes.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_propagated_clock [all_clocks]
@@ -104,6 +117,9 @@ if {$case_script ne ""} {
 # Count the failing endpoints of each check
 set failures {}
 set lines [list "top $top_folder" "views $::env(FLAT_VIEWS)" "mode $mode" "corner $corner"]
+if {$grade ne ""} {
+  lappend lines "grade $grade"
+}
 foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]

@@ -219,6 +219,16 @@ record beside it has the report lines, the diagnosis and the fix.
      - drc pass, 0 router violations
      - 0 cells changed in the layout, 20 nets rerouted
 
+   * - `r18 <r18_retime_1100mhz.rst>`_ re-timing of the 1.3 layouts at 0.909 ns, by class of path
+     - working tree of ``4cc9b21``
+     - static timing of the 1.3 sign-off views with the 1.1 GHz constraints, every level and flat, SS and FF, both modes
+     - -19.9 / +14.5 / -11.2 / +20.3; flat -19.9 / -19.9
+     - -367.4 / 0 / -23.9 / 0; flat -1,480.7 / -1,469.5
+     - +5.9 / +5.7 / +12.7 / +11.3; flat +5.9
+     - not run
+     - not run
+     - 1.3 layouts unchanged
+
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.
 
