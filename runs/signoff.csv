@@ -17,6 +17,24 @@ lpm_class,setup_slack_ns,0.007588
 lpm_class,synth_cells,10823
 lpm_class,timed_endpoints,14418
 lpm_class,wire_length_um,171236
+lpm_class_1100mhz,bench_idle_end_ns,15910.4
+lpm_class_1100mhz,bench_idle_start_ns,14046.8
+lpm_class_1100mhz,bench_latency_cycles,12
+lpm_class_1100mhz,bench_load_end_ns,13785.1
+lpm_class_1100mhz,bench_load_start_ns,6330.4
+lpm_class_1100mhz,bench_lookup_mps,961.538
+lpm_class_1100mhz,cell_area_um2,2252.67
+lpm_class_1100mhz,core_area_um2,19350.6
+lpm_class_1100mhz,die_area_um2,27209.8
+lpm_class_1100mhz,excepted_endpoints,0
+lpm_class_1100mhz,exceptions,2
+lpm_class_1100mhz,hold_slack_ns,0.005507
+lpm_class_1100mhz,period_ns,0.909
+lpm_class_1100mhz,power_mw,33.4913
+lpm_class_1100mhz,setup_slack_ns,0.01124
+lpm_class_1100mhz,synth_cells,10971
+lpm_class_1100mhz,timed_endpoints,14418
+lpm_class_1100mhz,wire_length_um,169573
 lpm_class_spare,bench_idle_end_ns,17025
 lpm_class_spare,bench_idle_start_ns,14977
 lpm_class_spare,bench_latency_cycles,12
@@ -206,6 +224,25 @@ lpm_update,setup_slack_ns,0.015951
 lpm_update,synth_cells,15370
 lpm_update,timed_endpoints,15404
 lpm_update,wire_length_um,110411
+lpm_update_1100mhz,bench_idle_end_ns,15910.4
+lpm_update_1100mhz,bench_idle_start_ns,14046.8
+lpm_update_1100mhz,bench_latency_cycles,12
+lpm_update_1100mhz,bench_load_end_ns,13785.1
+lpm_update_1100mhz,bench_load_start_ns,6330.4
+lpm_update_1100mhz,bench_lookup_mps,961.538
+lpm_update_1100mhz,cell_area_um2,2796.53
+lpm_update_1100mhz,core_area_um2,5813.34
+lpm_update_1100mhz,die_area_um2,6490.78
+lpm_update_1100mhz,excepted_endpoints,128
+lpm_update_1100mhz,exceptions,14
+lpm_update_1100mhz,hold_slack_ns,0.005257
+lpm_update_1100mhz,max_delays_ns,0.909
+lpm_update_1100mhz,period_ns,0.909
+lpm_update_1100mhz,power_mw,9.38023
+lpm_update_1100mhz,setup_slack_ns,0.014518
+lpm_update_1100mhz,synth_cells,15378
+lpm_update_1100mhz,timed_endpoints,15408
+lpm_update_1100mhz,wire_length_um,111960
 lpm_update_metal,bench_idle_end_ns,17025
 lpm_update_metal,bench_idle_start_ns,14977
 lpm_update_metal,bench_latency_cycles,12
