@@ -488,3 +488,130 @@ are W1 to W5, all in the plan, the interface and the ECO script's reach.
        change: a probe with M1 held failed on 20 new V1 landings.
      - Frozen and goals items of ``lpm_update_metal``
 
+
+Release 2.0 review
+------------------
+
+The 1.1 GHz grade of release 2.0 was given, with the requirements, the plan,
+the grade's limits and the testbench, to reviewers who had not worked on it.
+They worked seven cases through it and recomputed every budget at 0.909 ns.
+A first reading found G1 to G4, and the worked cases found G5 to G10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 9 35 26
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The class partition's +7.6 ps of 1.0 was taken as the margin of its
+       register paths. It belongs to a port path held to the 160 ps
+       partition budget, which keeps its slack at any period. The SEC-DED
+       correction after the read register is a register path, +68.4 ps flat
+       in 1.0 and 68.4 - 88.3 = -19.9 ps at 0.909 ns.
+     - high
+     - The plan takes the register paths as setting the grade and closes
+       the correction path by its own levers.
+     - Run r18 (re-timing of 1.3 at 0.909 ns)
+   * - G2
+     - The top's own budgets were not restated at 0.909 ns. The next-hop
+       read register to ``tbl_rdata`` had +77.2 ps in 1.0 against 660 ps,
+       and about -11.1 ps against the 571.7 ps that is left.
+     - high
+     - The budget table gives the top's rows at 0.909 ns: 571, 431, 481 and
+       416 ps.
+     - Run r18, and the top's sign-off in r19
+   * - G3
+     - The path between partitions was rounded up. 909 - 27.3 - 2 x 160 -
+       100 - 50 = 411.7 ps was written as 412 ps, which hands out 0.3 ps
+       that the period does not hold.
+     - low
+     - 411 ps.
+     - Flat timing in r19
+   * - G4
+     - A power run started the testbench without ``+period_ns``, so it ran
+       the 1.0 clock and measured the idle ratio and full-load power of 1.0.
+     - medium
+     - Every run of the testbench for the grade, the power workload among
+       them, gets the 0.909 ns period.
+     - Idle-power check of both 2.0 tops in r19 (7,168 lookups in 8,192
+       cycles, 961.5 M/s)
+   * - G5
+     - The plan said that the ten scan chains are those of 1.3. In 1.3 the
+       write-error flag stays out of chain 9, and in 2.0 it joins it, so
+       chain 9 is one flop longer and every 1.3 pattern of that chain is
+       off by one bit. Each level is also stitched again by location in
+       its new layout, so the order of all ten chains differs from 1.3.
+     - medium
+     - Plan corrected. Only the ports of the chains are those of 1.3, and
+       the chain table and test patterns of the grade are its own.
+     - Scan shift simulation through every chain of both 2.0 tops in r19
+   * - G6
+     - The budget table said that its figures are rounded down to whole
+       picoseconds, but it gives the partitions' external delay as
+       721.7 ps. Rounded down to 721 ps, it leaves 160.7 ps inside each
+       partition, and a path between partitions then adds up to 27.3 + 2 x
+       160.7 + 411 + 100 + 50 = 909.7 ps against 909 ps.
+     - low
+     - Plan corrected. Budgets left to a level are rounded down, and the
+       external delay is kept exact.
+     - Flat timing in r19
+   * - G7
+     - The IR figures were said to scale the standard-cell share of the
+       drop by 1.1. The figures scale the whole drop: 2.17% x 1.1 = 2.39%,
+       and 1.86% + 0.53% = 2.39%. With the plan's own currents (standard
+       cells 42 of 116 mW through the top's grid, 7 of 8 mW in the update
+       partition) the standard-cell share alone gives at most 2.17% x
+       1.0875 = 2.36%.
+     - low
+     - Plan corrected. It scales the whole drop and states that the figure
+       holds while the standard-cell current grows by up to 27% in the
+       top's grid and 11% in the update partition.
+     - IR-total check of both 2.0 tops in r19
+   * - G8
+     - The SRAM read path at SS rests on the typical-only macro view and
+       was not marked as an estimate. The word arrives at 218 x 1.1 =
+       239.8 ps, which leaves 909 - 27.3 - 239.8 = 641.9 ps for the wire
+       and the read register's setup, about 576 ps of slack.
+     - low
+     - Marked as an estimate. The slack would survive an SS clock to
+       output of twice the typical value.
+     - Sign-off timing of the class partition in r19 (derated macro views)
+   * - G9
+     - The plan said that the clock tree is the 1.0 tree. Every level is
+       laid out again and its tree is built again, so the 280 ps lead of
+       the root gate is a bound set by the 300 ps partition allocation,
+       not a figure carried over from 1.0.
+     - low
+     - Plan corrected. Every tree is built to the same allocations, so a
+       root gate leads its enable register by at most about 280 ps.
+     - Flat timing in r19 (insertion delay and the root gate enable paths)
+   * - G10
+     - The idle estimate started from 9.1% SLVT, which the plan gives no
+       source for. Its measured figures record 9.4% for 1.0. The idle
+       conclusion does not change (see below).
+     - low
+     - Plan corrected to name the source, the 9.14% of 1.3 measured in r16.
+     - VT-share check of every 2.0 level in r19
+
+The cases that passed were these. At 0.909 ns every budget was recomputed as
+(909 - 27.3) less the lines of 1.0, which gives 721.7 ps of external delay at
+the partition ports, 411 ps between partitions, 571 ps from a top register to
+a partition pin, 431 ps for the ``lk_`` inputs, 481 ps for ``lk_ready`` and the
+``rs_`` outputs and 416 ps for a root gate enable (909 - 280 - 27.3 - 15 -
+100 - 70 = 416.7). The ICG setup of about 70 ps and the flop's clock to output
+of about 100 ps agree with the SS Liberty views. Hold at FF does not depend on
+the period. The SLVT cells that setup repair takes cut the hold margin against
+the 10 ps uncertainty, and the plan repairs hold at FF in the same session and
+checks it flat. The short revision keeps the core, the partitions and the
+channels at the base coordinates, so its wires between partitions are those of
+the base and the 411 ps budget holds for both tops. At TT an SLVT ``NAND2x1``
+leaks about 4.3 nW against 46 pW at the regular threshold, so 12% SLVT of about
+84,000 cells leaks about 50 uW, about 12 uW more than at 9.4%. Idle and
+full-load switching both grow by 1.1, so the idle ratio moves only from 8.77%
+to about 8.78%. A 1 ps time step draws the half period of 0.4545 ns as 455 ps,
+and 7,168 lookups in 8,192 cycles of 910 ps give 961.538 M/s against the goal
+of 961.5 M/s. One lost lookup gives 961.404 M/s and fails the goal.

@@ -1945,7 +1945,7 @@ setup uncertainty and 10 ps of hold uncertainty, so that the DPU can look up
 at 962.6 M/s with the same floorplan. The function is that of 1.3: the RTL with
 the 1.1, 1.2 and 1.3 patches, the same registers, ``ID`` 0x4C504D03, the
 12-cycle latency and the same SRAMs. The outlines, the partition places, the
-pins of both revisions, the ten scan chains and their ports are those of 1.3.
+pins of both revisions and the ports of the ten scan chains are those of 1.3.
 ``reg_clk`` stays at 5 ns and scan shift at 10 ns. Only the implementation
 changes, and every level is laid out again from its floorplan.
 
@@ -1953,9 +1953,11 @@ Each level of the grade has its own constraints by mode (``lpm_class_1100mhz``,
 ``lpm_update_1100mhz`` and ``lpm_top_1100mhz``), its own build folders and its
 own sign-off configuration, and both tops are built from the same 2.0
 partitions. The write-error flag of 1.3 is ordinary logic of the RTL here and
-joins scan, and the revision tie pairs stay. The spare groups of 1.2 are placed
-by a flow stage between detailed placement and the clock tree, with the same
-mix, count and distances.
+joins chain 9, and the revision tie pairs stay. Every chain is stitched again
+by location in the new layouts, so the chain table and the test patterns of
+the grade are its own. The spare groups of 1.2 are placed by a flow stage
+between detailed placement and the clock tree, with the same mix, count and
+distances.
 
 Budgets at 0.909 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1964,7 +1966,8 @@ A single-cycle register path loses 88.3 ps against 1.0, that is
 (1,000 - 30) - (909 - 27.3). The port budgets of the top stay those of 1.0 in
 picoseconds, because the neighbours' delays come from the same silicon at the
 same corner, so every path that ends or starts at a block port loses the same
-88.3 ps inside the block. Figures below are rounded down to whole picoseconds.
+88.3 ps inside the block. Budgets left to a level are rounded down to whole
+picoseconds, and the partitions' external delay is kept exact.
 
 .. list-table::
    :header-rows: 1
@@ -2015,18 +2018,22 @@ power workload among them, is given ``+period_ns=0.909``.
 The clock budgets do not change: insertion delay at most 595 ps (250 ps in the
 top up to each partition clock pin, 300 ps inside a partition with its root
 gate, 45 ps margin) and skew at most 100 ps (40 ps inside a partition, 30 ps
-between partition clock pins, 30 ps margin). The tree is the 1.0 tree, so the
-root gate's share stays that of 1.0.
+between partition clock pins, 30 ps margin). Every tree is built again to
+these allocations, so a root gate still leads its enable register by at most
+about 280 ps.
 
 The supply current of the standard cells grows with the clock, while the SRAM
-currents of the specification are fixed figures. Scaling the standard-cell
-share of the 1.3 drop (2.13% on VDD, 2.17% on VSS) by 1.1 gives about 2.4% for
-the top and worst partition together (top 1.86%, update partition 0.53%),
-against the 3% limit and inside the 2.0% and 1.0% shares of each level
-(estimates). The idle ratio moves the other way only through leakage, which
-does not scale with the clock while both the idle and the full-load switching
-power do. More SLVT cells raise the leakage of both, and from 9.1% to about 12%
-SLVT the ratio stays near the 8.8% of 1.3 (estimate), against the 15% limit.
+currents of the specification are fixed figures. Scaling the whole 1.3 drop
+(2.13% on VDD, 2.17% on VSS) by 1.1 gives about 2.4% for the top and worst
+partition together (top 1.86%, update partition 0.53%), against the 3% limit
+and inside the 2.0% and 1.0% shares of each level (estimates). The standard
+cells draw 42 of the 116 mW through the top's grid and 7 of the 8 mW of the
+update partition (section Power grid), so these figures hold while their
+current grows by up to 27% and 11%. The idle ratio moves the other way only
+through leakage, which does not scale with the clock while both the idle and
+the full-load switching power do. More SLVT cells raise the leakage of both,
+and from the 9.14% measured in 1.3 (r16) to about 12% SLVT the ratio stays near the
+8.8% of 1.3 (estimate), against the 15% limit.
 
 Re-timing of 1.3
 ~~~~~~~~~~~~~~~~
@@ -2110,7 +2117,7 @@ to the 160 ps partition budget, which does not change with the period. The
 register paths set the grade. The correction path starts at the read register,
 one stage after the SRAM, whose clock to output of 218 ps in its typical view
 becomes 239.8 ps at SS with the 10% derate and ends at that register with about
-576 ps to spare.
+576 ps to spare (estimate).
 
 Closure plan
 ~~~~~~~~~~~~
