@@ -86,16 +86,10 @@ metal_released_lpm_top_short_metal := lpm_top_short_spare
 METAL_TOP_PARTS := $(BUILD)/lpm_class_spare/final/lpm_class.gds $(BUILD)/$(METAL_FOLDER)/final/lpm_update.gds \
   $(BUILD)/lpm_class_spare/abstract/lpm_class.lef $(BUILD)/$(METAL_FOLDER)/abstract/lpm_update.lef
 
-# The DEF gets a first comment line that names its release. Sign-off refuses a frozen start
-# whose bytes equal the final layout's, and the comment is the only difference.
 define metal_top
-$(addprefix $(BUILD)/$(1)/final/lpm_top.,odb v spef): $(BUILD)/$(1)/final/lpm_top.%: $(BUILD)/$(metal_released_$(1))/final/lpm_top.%
+$(addprefix $(BUILD)/$(1)/final/lpm_top.,odb def v spef): $(BUILD)/$(1)/final/lpm_top.%: $(BUILD)/$(metal_released_$(1))/final/lpm_top.%
 	@mkdir -p $$(@D)
 	@cp $$< $$@
-
-$(BUILD)/$(1)/final/lpm_top.def: $(BUILD)/$(metal_released_$(1))/final/lpm_top.def
-	@mkdir -p $$(@D)
-	@{ echo "# Release 1.3: the 1.2 layout of $(metal_released_$(1)), with the 1.3 update partition in u_update"; cat $$<; } > $$@
 
 $(BUILD)/$(1)/final/lpm_top.gds: $(BUILD)/$(1)/final/lpm_top.def flow/merge_gds.py $(METAL_TOP_PARTS)
 	@echo "gds: $(1)"

@@ -74,33 +74,10 @@ reason = "asynchronous register port reset pin, released through the update part
 fakeram7_256x256 = 3.0
 fakeram7_2048x39 = 3.0
 
-# The top's own layout is that of 1.2: every layer and the base layers stay, and only the
-# update partition inside it changes
-[frozen]
-start = "build/lpm_top_short_spare/final/lpm_top.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-# Change size at this level: none
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# No frozen table at this level
+# The top's own layout is the 1.2 file as it stands, so a frozen table here would compare
+# that file with a copy of itself and could not fail. The partition's change is held by the
+# frozen table of lpm_update_metal, and the levels check ties this top's GDS to that run.
 
 # hand-off views of release 1.3, committed under views/ and rebuilt by make handoff
 [[rebuilt]]
@@ -118,3 +95,14 @@ built = "build/handoff/lpm_top_short_metal/lpm_top_*.lib"
 [[rebuilt]]
 committed = "views/lpm_top_short_metal/spares.csv"
 built = "build/handoff/lpm_top_short_metal/spares.csv"
+
+# root gates closed while idle, and response locations beside a stash entry
+[[extra_bench]]
+top = "lpm_gate_tb"
+files = [
+  "build/eco_metal/src/tb/lpm_fault_pkg.sv",
+  "tb/lpm_gate_tb.sv",
+]
+inc = ["build/eco_metal/src/model"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle_gates", "+test=stash_location"]
