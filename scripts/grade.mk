@@ -9,9 +9,11 @@ GRADE_MANIFESTS := $(GRADE_BUILD)/design.json $(GRADE_BUILD)/designs/lpm_class.j
 
 $(GRADE_MANIFESTS) &: $(METAL_MANIFESTS) scripts/grade_manifest.py
 	@mkdir -p $(GRADE_BUILD)/designs
-	@python3 scripts/grade_manifest.py $(METAL_BUILD)/design.json --period core_clk=$(GRADE_PERIOD_NS) --out $(GRADE_BUILD)/design.json
+	@python3 scripts/grade_manifest.py $(METAL_BUILD)/design.json --period core_clk=$(GRADE_PERIOD_NS) \
+	  --sdc constraints/lpm_top_$(GRADE).func.sdc --out $(GRADE_BUILD)/design.json
 	@for level in lpm_class lpm_update; do \
 	  python3 scripts/grade_manifest.py $(METAL_BUILD)/designs/$$level.json --period core_clk=$(GRADE_PERIOD_NS) \
+	    --sdc constraints/$${level}_$(GRADE).func.sdc \
 	    --out $(GRADE_BUILD)/designs/$$level.json; \
 	done
 
@@ -165,3 +167,17 @@ $(foreach revision,$(REVISIONS_lpm_top),$(eval $(call grade_gds,$(call grade_fol
 .PHONY: route-grade
 route-grade: $(addprefix route-,$(GRADE_PARTITION_FOLDERS) $(GRADE_TOP_FOLDERS)) \
   $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(part)_$(GRADE)/abstract/$(part).lef) $(GRADE_MANIFESTS)
+
+# Testbench of the grade through sign-off, at the grade's period
+.PHONY: grade-bench early-grade
+grade-bench: $(GRADE_MANIFESTS) metal-source
+	signoff run signoff/lpm_top_$(GRADE).toml --only lock,design,bench --out $(BUILD)/signoff/grade_bench
+
+# Constraints of every 2.0 level before routing
+early-grade: $(addprefix early-,$(GRADE_PARTITION_FOLDERS)) early-lpm_top_$(GRADE)
+
+$(foreach part,$(PARTITIONS_lpm_top),$(eval early-$(part)_$(GRADE): place-$(part)_$(GRADE) $(GRADE_MANIFESTS) ; \
+  signoff run signoff/$(part)_$(GRADE).toml --early $(BUILD)/$(part)_$(GRADE)/place/$(part).def --out $(BUILD)/signoff/early_$(part)_$(GRADE)))
+
+early-lpm_top_$(GRADE): $(GRADE_NETLIST_lpm_top) $(GRADE_MANIFESTS)
+	signoff run signoff/lpm_top_$(GRADE).toml --early $(GRADE_NETLIST_lpm_top) --out $(BUILD)/signoff/early_lpm_top_$(GRADE)

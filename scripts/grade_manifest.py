@@ -11,6 +11,7 @@ def main():
     parser.add_argument("manifest", help="manifest of the 1.3 copy")
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="clock port and its period in ns")
+    parser.add_argument("--sdc", help="functional constraints of the grade, for the flow's entry")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -25,6 +26,10 @@ def main():
             raise SystemExit(f"grade_manifest: {args.manifest} has no clock {port}")
         clocks[port]["period_ns"] = float(value)
         clocks[port]["target_ns"] = float(value)
+
+    # name the grade's own constraints
+    if args.sdc:
+        manifest["flow"]["sdc"] = [args.sdc]
 
     with open(args.out, "w") as handle:
         json.dump(manifest, handle, indent=2)

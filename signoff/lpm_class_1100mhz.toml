@@ -64,3 +64,33 @@ fakeram_256x128 = 2.0
 start = "build/lpm_class_spare/final/lpm_class.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 lays the partition out again at 0.909 ns inside the outline of 1.3 and with its pins, which the floorplan draws from the 1.0 placement file"
+
+# root gates closed while idle, and response locations beside a stash entry
+[[extra_bench]]
+top = "lpm_gate_tb"
+files = [
+  "build/eco_metal/src/rtl/lpm_fifo_ram.sv",
+  "build/eco_metal/src/rtl/lpm_reset_sync.sv",
+  "build/eco_metal/src/rtl/lpm_flush.sv",
+  "build/eco_metal/src/rtl/lpm_revision.sv",
+  "build/eco_metal/src/rtl/lpm_apb_port.sv",
+  "build/eco_metal/src/rtl/lpm_cmd_fifo.sv",
+  "build/eco_metal/src/rtl/lpm_rsp_fifo.sv",
+  "build/eco_metal/src/rtl/lpm_node_table.sv",
+  "build/eco_metal/src/rtl/lpm_sequencer.sv",
+  "build/eco_metal/src/rtl/lpm_update.sv",
+  "build/eco_metal/src/rtl/lpm_sram_256x256.sv",
+  "build/eco_metal/src/rtl/lpm_sram_2048x39.sv",
+  "build/eco_metal/src/rtl/lpm_reset_gen.sv",
+  "build/eco_metal/src/rtl/lpm_slot_timer.sv",
+  "build/eco_metal/src/rtl/lpm_init.sv",
+  "build/eco_metal/src/rtl/lpm_default_table.sv",
+  "build/eco_metal/src/rtl/lpm_merge.sv",
+  "build/eco_metal/src/rtl/lpm_nexthop.sv",
+  "build/eco_metal/src/rtl/lpm_top.sv",
+  "build/eco_metal/src/tb/lpm_fault_pkg.sv",
+  "tb/lpm_gate_tb.sv",
+]
+inc = ["build/eco_metal/src/model"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle_gates", "+test=stash_location"]

@@ -79,3 +79,14 @@ fakeram7_2048x39 = 3.0
 start = "build/lpm_top_metal/final/lpm_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 lays the top out again at 0.909 ns inside the outline of the 1.3 base revision and with its pins, which the floorplan draws from the 1.0 base placement file"
+
+# root gates closed while idle, and response locations beside a stash entry
+[[extra_bench]]
+top = "lpm_gate_tb"
+files = [
+  "build/eco_metal/src/tb/lpm_fault_pkg.sv",
+  "tb/lpm_gate_tb.sv",
+]
+inc = ["build/eco_metal/src/model"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle_gates", "+test=stash_location"]

@@ -88,3 +88,14 @@ max = 381.54
 [[goal]]
 figure = "die_area_um2"
 max = 253200
+
+# root gates closed while idle, and response locations beside a stash entry
+[[extra_bench]]
+top = "lpm_gate_tb"
+files = [
+  "build/eco_metal/src/tb/lpm_fault_pkg.sv",
+  "tb/lpm_gate_tb.sv",
+]
+inc = ["build/eco_metal/src/model"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle_gates", "+test=stash_location"]

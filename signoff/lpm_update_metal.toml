@@ -138,3 +138,27 @@ max = 30
 [[rebuilt]]
 committed = "views/lpm_update_metal/spares.csv"
 built = "build/handoff/lpm_update_metal/spares.csv"
+
+# root gates closed while idle, and response locations beside a stash entry
+[[extra_bench]]
+top = "lpm_gate_tb"
+files = [
+  "build/eco_metal/src/rtl/lpm_sram_256x128.sv",
+  "build/eco_metal/src/rtl/lpm_class_way.sv",
+  "build/eco_metal/src/rtl/lpm_stash.sv",
+  "build/eco_metal/src/rtl/lpm_class.sv",
+  "build/eco_metal/src/rtl/lpm_sram_256x256.sv",
+  "build/eco_metal/src/rtl/lpm_sram_2048x39.sv",
+  "build/eco_metal/src/rtl/lpm_reset_gen.sv",
+  "build/eco_metal/src/rtl/lpm_slot_timer.sv",
+  "build/eco_metal/src/rtl/lpm_init.sv",
+  "build/eco_metal/src/rtl/lpm_default_table.sv",
+  "build/eco_metal/src/rtl/lpm_merge.sv",
+  "build/eco_metal/src/rtl/lpm_nexthop.sv",
+  "build/eco_metal/src/rtl/lpm_top.sv",
+  "build/eco_metal/src/tb/lpm_fault_pkg.sv",
+  "tb/lpm_gate_tb.sv",
+]
+inc = ["build/eco_metal/src/model"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle_gates", "+test=stash_location"]
