@@ -23,6 +23,12 @@ HANDOFF_COMMITTED := $(HANDOFF_LEF) $(HANDOFF_PINS)
 HANDOFF_BLOCK_LEFS := $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(part)/abstract/$(part).lef) \
   $(foreach macro,$(MACROS_lpm_top),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# Constraints and block abstracts of one folder: a speed grade's folder takes its own
+# $(1) folder, $(2) mode
+handoff_sdc = constraints/lpm_top$(if $(filter $(1),$(GRADE_TOP_FOLDERS)),_$(GRADE)).$(2).sdc
+handoff_block_lefs = $(if $(filter $(1),$(GRADE_TOP_FOLDERS)),$(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(part)_$(GRADE)/abstract/$(part).lef) \
+  $(foreach macro,$(MACROS_lpm_top),$(PLATFORM_DIR)/lef/$(macro).lef),$(HANDOFF_BLOCK_LEFS))
+
 # Parasitics that a stage writes beside its database
 $(BUILD)/%.spef: $(BUILD)/%.odb
 	@test -f $@
@@ -61,10 +67,10 @@ $(HANDOFF_DIR)/$(1)/$(level)_$(corner).spef: $(call handoff_final,$(level),$(1))
 
 # The budgets' reference registers are named, in place of the sign-off tools' helper.
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_DIR)/$(1)/lpm_top.$(mode).sdc: constraints/lpm_top.$(mode).sdc $(BUILD)/$(1)/final/lpm_top.odb \
+$(HANDOFF_DIR)/$(1)/lpm_top.$(mode).sdc: $(call handoff_sdc,$(1),$(mode)) $(BUILD)/$(1)/final/lpm_top.odb \
     $(BUILD)/$(1)/final/lpm_top.spef flow/handoff_sdc.tcl
 	@mkdir -p $(BUILD)/$(1)/handoff_sdc_$(mode)
-	$$(call run_layout,lpm_top,$(BUILD)/$(1)/handoff_sdc_$(mode),flow/handoff_sdc.tcl,$(BUILD)/$(1)/final/lpm_top.odb,,,,$(2),BUILD_ROOT=$(call folder_root,$(1)) HANDOFF_MODE=$(mode) HANDOFF_SPEF=$(abspath $(BUILD)/$(1)/final/lpm_top.spef) SDC_FILE=$(abspath constraints/lpm_top.$(mode).sdc))
+	$$(call run_layout,lpm_top,$(BUILD)/$(1)/handoff_sdc_$(mode),flow/handoff_sdc.tcl,$(BUILD)/$(1)/final/lpm_top.odb,,,,$(2),BUILD_ROOT=$(call folder_root,$(1)) HANDOFF_MODE=$(mode) HANDOFF_SPEF=$(abspath $(BUILD)/$(1)/final/lpm_top.spef) SDC_FILE=$(abspath $(call handoff_sdc,$(1),$(mode))))
 	@mkdir -p $$(@D)
 	@cp $(BUILD)/$(1)/handoff_sdc_$(mode)/lpm_top.$(mode).sdc $$@
 )
@@ -75,10 +81,10 @@ $(HANDOFF_DIR)/$(1)/$(HANDOFF_PINS): $(BUILD)/$(1)/final/lpm_top.def scripts/pin
 
 # Abstract against the final DEF
 .PHONY: handoff-lef-check-$(1)
-handoff-lef-check-$(1): $(HANDOFF_DIR)/$(1)/$(HANDOFF_LEF) $(BUILD)/$(1)/final/lpm_top.def $(HANDOFF_BLOCK_LEFS)
+handoff-lef-check-$(1): $(HANDOFF_DIR)/$(1)/$(HANDOFF_LEF) $(BUILD)/$(1)/final/lpm_top.def $(call handoff_block_lefs,$(1))
 	@echo "lef check: $(1)"
 	@python3 scripts/check_lef_def.py --lef $(HANDOFF_DIR)/$(1)/$(HANDOFF_LEF) --def $(BUILD)/$(1)/final/lpm_top.def \
-	  $(addprefix --block ,$(HANDOFF_BLOCK_LEFS)) > $(BUILD)/$(1)/handoff_lef/lef_check.log 2>&1; \
+	  $(addprefix --block ,$(call handoff_block_lefs,$(1))) > $(BUILD)/$(1)/handoff_lef/lef_check.log 2>&1; \
 	  status=$$$$?; grep -v '^PASS pin \|^lef_check: reading' $(BUILD)/$(1)/handoff_lef/lef_check.log; \
 	  echo "$$$$(grep -c '^PASS pin ' $(BUILD)/$(1)/handoff_lef/lef_check.log) pins PASS, every item in $(BUILD)/$(1)/handoff_lef/lef_check.log"; \
 	  exit $$$$status

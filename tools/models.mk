@@ -9,14 +9,20 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # Revision of a top folder, empty for the base
 model_revision = $(call folder_revision,$(1))
 
+# Functional constraints of a folder: a speed grade's folder takes its own
+model_sdc = $(if $(filter $(1),$(GRADE_TOP_FOLDERS)),constraints/lpm_top_$(GRADE).func.sdc,$(SDC_lpm_top))
+
+# Folders whose models take the early loads of their data inputs: every release after 1.0
+MODEL_EARLY_FOLDERS = $(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS) $(GRADE_TOP_FOLDERS)
+
 # Files that a model of one folder and corner is written from
 # They are hashed in the recipe, not named as prerequisites, so that a model never starts
 # a layout stage. A missing file stops the model instead.
 model_inputs = $(BUILD)/$(1)/final/lpm_top.odb $(BUILD)/$(1)/final/lpm_top.spef \
   $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(call partition_folder,$(part),$(1))/abstract/$(part)_$(2).lib) \
-  flow/top_models.tcl $(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS)),flow/top_models_early_load.tcl) \
+  flow/top_models.tcl $(if $(filter $(1),$(MODEL_EARLY_FOLDERS)),flow/top_models_early_load.tcl) \
   flow/setup.tcl flow/common.tcl flow/lpm_top/settings.tcl \
-  $(if $(call model_revision,$(1)),flow/lpm_top/$(call model_revision,$(1)).tcl) $(SDC_lpm_top)
+  $(if $(call model_revision,$(1)),flow/lpm_top/$(call model_revision,$(1)).tcl) $(call model_sdc,$(1))
 
 # Stamp of the inputs, the model of one folder and corner in a session of its own, and its
 # copies for the hand-off and for views/
@@ -33,7 +39,7 @@ $(BUILD)/$(1)/models/$(2)/inputs.sha256: FORCE
 	$$(call update_stamp,$$@,$(call model_inputs,$(1),$(2)))
 
 $(BUILD)/$(1)/models/$(2)/lpm_top_$(2).lib: $(BUILD)/$(1)/models/$(2)/inputs.sha256
-	$$(call run_layout,lpm_top,$(BUILD)/$(1)/models/$(2),flow/top_models.tcl,$(BUILD)/$(1)/final/lpm_top.odb,$(2),,$(LAYOUT_THREADS),$(call model_revision,$(1)),$(if $(filter $(1),$(ECO_FOLDERS) $(SPARE_TOP_FOLDERS) $(METAL_TOP_FOLDERS)),MODEL_EARLY_LOADS=1) BUILD_ROOT=$(call folder_root,$(1)))
+	$$(call run_layout,lpm_top,$(BUILD)/$(1)/models/$(2),flow/top_models.tcl,$(BUILD)/$(1)/final/lpm_top.odb,$(2),,$(LAYOUT_THREADS),$(call model_revision,$(1)),$(if $(filter $(1),$(MODEL_EARLY_FOLDERS)),MODEL_EARLY_LOADS=1) $(if $(filter $(1),$(GRADE_TOP_FOLDERS)),SDC_FILE=$(abspath $(call model_sdc,$(1))) MODEL_GRADE=$(GRADE) )BUILD_ROOT=$(call folder_root,$(1)))
 	@test -s $$@ || { echo "models: $(1) $(2) wrote no model"; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/lpm_top_$(2).lib: $(BUILD)/$(1)/models/$(2)/lpm_top_$(2).lib
@@ -64,7 +70,7 @@ handoff-models-views: $(foreach folder,$(TOP_FOLDERS),$(foreach corner,$(MODEL_C
 flat_inputs = $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(call partition_folder,$(part),$(1))/final/$(part).v \
     $(BUILD)/$(call partition_folder,$(part),$(1))/final/$(part).spef) \
   $(BUILD)/$(1)/final/lpm_top.v $(BUILD)/$(1)/final/lpm_top.spef $(BUILD)/$(1)/models/$(2)/models_$(2).sdc \
-  flow/top_models_flat.tcl $(SDC_lpm_top)
+  flow/top_models_flat.tcl $(call model_sdc,$(1))
 
 # Flat timing of the ports of one folder at one corner, in the constraints of its model
 # $(1) folder, $(2) corner
@@ -80,7 +86,7 @@ $(BUILD)/$(1)/models/flat_$(2)/ports.json: $(BUILD)/$(1)/models/flat_$(2)/inputs
 	@start=$$$$(date +%s); \
 	cd $$(@D) && PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(call folder_root,$(1)) \
 	  MODEL_FOLDER=$(1) MODEL_CORNER=$(2) MODEL_LOAD=$(MODEL_CHECK_LOAD) \
-	  MODEL_SDC=$(abspath $(BUILD)/$(1)/models/$(2)/models_$(2).sdc) SDC_FILE=$(abspath $(SDC_lpm_top)) \
+	  MODEL_SDC=$(abspath $(BUILD)/$(1)/models/$(2)/models_$(2).sdc) SDC_FILE=$(abspath $(call model_sdc,$(1))) \
 	  MODEL_FLAT_OUT=$$(abspath $$@).new LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	  $(LAYOUT_EXE) -exit -no_splash -threads $(LAYOUT_THREADS) $(abspath flow/top_models_flat.tcl) > flat.log 2>&1; \
 	status=$$$$?; \
@@ -97,7 +103,7 @@ define model_check_rules
 .PHONY: handoff-models-check-$(1)
 handoff-models-check-$(1): $(foreach corner,$(MODEL_CHECK_CORNERS),$(HANDOFF_DIR)/$(1)/lpm_top_$(corner).lib \
     $(BUILD)/$(1)/models/flat_$(corner)/ports.json)
-	@python3 scripts/check_models.py --folder $(1) --constraints $(SDC_lpm_top) \
+	@python3 scripts/check_models.py --folder $(1) --constraints $(call model_sdc,$(1)) \
 	  $(foreach corner,$(MODEL_CHECK_CORNERS),--corner $(corner) $(HANDOFF_DIR)/$(1)/lpm_top_$(corner).lib \
 	    $(BUILD)/$(1)/models/flat_$(corner)/ports.json) \
 	  --table $(HANDOFF_DIR)/$(1)/model_check.txt

@@ -9,25 +9,47 @@ POWER_TIMEOUT := 900
 POWER_SEED := 1
 POWER_CASE := tests/cases/idle_power_open_gates.sv
 
-# Bench, packages and macro models, as the design description names them
-power_design = $(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))')
-POWER_PACKAGES = $(call power_design," ".join(name for name in design["files"] if name.endswith("_pkg.sv")))
-POWER_BENCH_FILES = $(call power_design," ".join(design["bench"]["files"]))
-POWER_BENCH_INCLUDES = $(call power_design," ".join(design["bench"]["inc"]))
-POWER_BENCH_TOP = $(call power_design,design["bench"]["top"])
-POWER_TIMESCALE = $(call power_design,design["bench"]["timescale"])
+# Speed grade of a top folder, empty at 1.0 GHz
+# A grade's tops run the bench and macro models of the grade's own sources, at the grade's
+# core period, and their power is taken under the grade's constraints.
+power_grade = $(if $(filter $(1),$(GRADE_TOP_FOLDERS)),$(GRADE))
+power_manifest = $(if $(call power_grade,$(1)),$(GRADE_BUILD)/design.json,design.json)
+power_period = $(if $(call power_grade,$(1)),$(GRADE_PERIOD_NS))
+power_constraints = $(if $(call power_grade,$(1)),lpm_top_$(call power_grade,$(1)).func.sdc)
+
+# Bench, packages and macro models, as the design description of a top folder names them
+# $(1) expression of the description, $(2) top folder
+power_design = $(shell python3 -c 'import json; design = json.load(open("$(call power_manifest,$(2))")); print($(1))')
+power_packages = $(call power_design," ".join(name for name in design["files"] if name.endswith("_pkg.sv")),$(1))
+power_bench_files = $(call power_design," ".join(design["bench"]["files"]),$(1))
+power_bench_includes = $(call power_design," ".join(design["bench"]["inc"]),$(1))
+power_bench_top = $(call power_design,design["bench"]["top"],$(1))
+power_timescale = $(call power_design,design["bench"]["timescale"],$(1))
 POWER_MACROS := $(wildcard macros/*.sv)
+power_macros = $(if $(call power_grade,$(1)),$(wildcard $(METAL_SRC)/macros/*.sv),$(POWER_MACROS))
 
 # Gate-level run of the workload
 # The bench comes ahead of the cell models, whose own time scale would otherwise carry over
 # to it and change the simulator's time step. Flops start from random values, as in silicon,
 # so that registers without a reset do not stay unknown.
-# $(1) log, $(2) damaged case, $(3) extra arguments
+# $(1) log, $(2) damaged case, $(3) extra arguments, $(4) top folder
 define power_sim
-timeout $(POWER_TIMEOUT) $(POPPY) sim $(abspath $(POWER_BENCH_FILES) tests/power/power_window.sv $(2)) -f files.f \
-  $(addprefix -I ,$(abspath $(POWER_BENCH_INCLUDES))) --top $(POWER_BENCH_TOP) --top power_window \
-  $(if $(2),--top $(basename $(notdir $(2)))) --timescale $(POWER_TIMESCALE) -nospecify \
-  -initreg random:$(POWER_SEED) --seed $(POWER_SEED) --threads $(POWER_THREADS) +test=workload $(3) > $(1) 2>&1
+timeout $(POWER_TIMEOUT) $(POPPY) sim $(abspath $(call power_bench_files,$(4)) tests/power/power_window.sv $(2)) -f files.f \
+  $(addprefix -I ,$(abspath $(call power_bench_includes,$(4)))) --top $(call power_bench_top,$(4)) --top power_window \
+  $(if $(2),--top $(basename $(notdir $(2)))) --timescale $(call power_timescale,$(4)) -nospecify \
+  -initreg random:$(POWER_SEED) --seed $(POWER_SEED) --threads $(POWER_THREADS) +test=workload$(if $(call power_period,$(4)), +period_ns=$(call power_period,$(4))) $(3) > $(1) 2>&1
+endef
+
+# Show the load window's lookups, and fail unless the rate is that of the grade's period
+# The bench's 1 ps step rounds the half period, so a 0.909 ns period runs at 0.910 ns and
+# seven lookups in eight cycles give 961.538 M/s.
+# $(1) top folder
+define power_rate_check
+lookups=$$(grep -o '[0-9]* lookups accepted in [0-9]* cycles' window.log | tail -1); \
+rate=$$(figure lookup_mps); \
+expected=$$(awk -v period=$(call power_period,$(1)) 'BEGIN {printf "%.3f", 875 / (2 * int(period * 500 + 0.5) / 1000)}'); \
+echo "idle-power: workload at $(call power_period,$(1)) ns, $$lookups, $$rate M/s ($$expected M/s expected)"; \
+[ -n "$$lookups" ] && [ "$$rate" = "$$expected" ] || fail "the workload ran at $$rate M/s, not at the $(call power_period,$(1)) ns period";
 endef
 
 # Final views of a level without their suffix, the top's from the revision's folder
@@ -57,13 +79,13 @@ for vt in R L SL; do \
     sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(4)/cells/$$(basename $$model | sed "s/RVT/$${vt}VT/"); \
   done; \
 done; \
-printf '%s\n' $(4)/cells/*.v $(abspath $(POWER_PACKAGES) $(POWER_MACROS)) \
+printf '%s\n' $(4)/cells/*.v $(abspath $(call power_packages,$(3)) $(call power_macros,$(3))) \
   $(foreach level,$(POWER_LEVELS),$(4)/netlist/$(level).v) > files.f; \
 echo "idle-power: gate-level workload, windows from the bench"; \
-$(call power_sim,window.log,$(2)) || fail "the gate-level workload run failed, see window.log"; \
+$(call power_sim,window.log,$(2),,$(3)) || fail "the gate-level workload run failed, see window.log"; \
 grep -q '^BENCH PASS' window.log || fail "the gate-level workload did not pass, see window.log"; \
 figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {print $$3}' window.log; }; \
-load_start=$$(figure load_start_ns); load_end=$$(figure load_end_ns); \
+$(if $(call power_period,$(3)),$(call power_rate_check,$(3)) )load_start=$$(figure load_start_ns); load_end=$$(figure load_end_ns); \
 idle_start=$$(figure idle_start_ns); idle_end=$$(figure idle_end_ns); \
 for value in "$$load_start" "$$load_end" "$$idle_start" "$$idle_end"; do \
   [[ "$$value" =~ ^[0-9]+(\.[0-9]+)?$$ ]] || fail "the bench printed no window figures"; \
@@ -75,8 +97,8 @@ for window in load idle; do \
   echo "idle-power: $$window window activity"; \
   window_start=$$(date +%s); \
   $(call power_sim,$$window.log,$(2),--activity $$window.saif \
-    --activity-scope $(POWER_BENCH_TOP).dut --activity-from $$ticks \
-    +power_window_start_ns=$$from +power_window_end_ns=$$to) || fail "the $$window window run failed, see $$window.log"; \
+    --activity-scope $(call power_bench_top,$(3)).dut --activity-from $$ticks \
+    +power_window_start_ns=$$from +power_window_end_ns=$$to,$(3)) || fail "the $$window window run failed, see $$window.log"; \
   grep -q "^power: window ends at $$to ns" $$window.log || fail "the $$window window run stopped early, see $$window.log"; \
   grep -q '^BENCH FAIL' $$window.log && fail "the bench failed in the $$window window run, see $$window.log"; \
   grep '^\[' $$window.log > $$window.progress; \
@@ -85,13 +107,13 @@ for window in load idle; do \
   echo "idle-power: $$window window simulated in $$(( $$(date +%s) - window_start )) s"; \
 done; \
 echo "idle-power: power at the typical corner"; \
-PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(call folder_root,$(3)) CONSTRAINTS_DIR=$(abspath constraints) POWER_REPORT_DIR=. POWER_TOP_FOLDER=$(3) \
-  POWER_SCOPE=$(POWER_BENCH_TOP)/dut POWER_LOAD_ACTIVITY=load.saif POWER_IDLE_ACTIVITY=idle.saif \
+$(if $(call power_constraints,$(3)),POWER_CONSTRAINTS=$(call power_constraints,$(3)) )PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(call folder_root,$(3)) CONSTRAINTS_DIR=$(abspath constraints) POWER_REPORT_DIR=. POWER_TOP_FOLDER=$(3) \
+  POWER_SCOPE=$(call power_bench_top,$(3))/dut POWER_LOAD_ACTIVITY=load.saif POWER_IDLE_ACTIVITY=idle.saif \
   POWER_LOAD_NS=$$(awk "BEGIN {print $$load_end - $$load_start}") POWER_IDLE_NS=$$(awk "BEGIN {print $$idle_end - $$idle_start}") \
   LAYOUT_THREADS=$(POWER_THREADS) $(LAYOUT_EXE) -exit -no_splash -threads $(POWER_THREADS) $(abspath flow/idle_power.tcl) > power.log 2>&1; \
 status=$$?; grep '^idle_power: .*\(window\|power\|PASS\|FAIL\)' power.log; \
 test -f summary.txt || fail "the power script wrote no summary, see power.log"; \
-echo "seconds $$(( $$(date +%s) - start ))" >> summary.txt; \
+$(if $(call power_period,$(3)),echo "workload $$lookups at $(call power_period,$(3)) ns: $$rate M/s" >> summary.txt; )echo "seconds $$(( $$(date +%s) - start ))" >> summary.txt; \
 exit $$status
 endef
 
