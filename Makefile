@@ -58,6 +58,8 @@ include scripts/spares.mk
 include scripts/metal.mk
 include scripts/grade.mk
 include scripts/retime.mk
+include scripts/grade_checks.mk
+include scripts/grade_handoff.mk
 
 .PHONY: all synth place route check bench mutants early signoff signoff-earlier project-checks project-checks-latest \
   project-checks-earlier power-sources clean-signoff handoff
@@ -115,7 +117,7 @@ project-checks: project-checks-latest project-checks-earlier
 
 # hand-off views of both revisions, with the abstract and the timing models checked against
 # the layout; the models are written from routed databases only
-handoff: handoff-models-check handoff-spares handoff-metal
+handoff: handoff-models-check handoff-spares handoff-metal handoff-grade
 handoff-models handoff-models-check: $(foreach folder,$(TOP_FOLDERS),route-$(folder))
 
 # layouts that the revision checks compare

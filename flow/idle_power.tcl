@@ -68,9 +68,11 @@ dict for {level instances} $partitions {
   }
 }
 
-# Apply the top's functional constraints
+# Apply the top's functional constraints, a speed grade's own where the run names them
 set ::clock_tree_built 1
-source $constraints_dir/lpm_top.func.sdc
+set constraints [expr {[info exists ::env(POWER_CONSTRAINTS)] ? $::env(POWER_CONSTRAINTS) : "lpm_top.func.sdc"}]
+puts "idle_power: constraints $constraints"
+source $constraints_dir/$constraints
 set_propagated_clock [all_clocks]
 
 # Sort the standard cells by level

@@ -28,10 +28,12 @@ if {[read_tree_constraints]} {
 }
 
 # Write the model of this corner
-# The library takes the revision's name, so that a timer's log tells which outline it linked.
-# The cell keeps the level's name, which the chip netlist instantiates.
+# The library takes the revision's and the speed grade's names, so that a timer's log tells
+# which outline and grade it linked. The cell keeps the level's name, which the chip netlist
+# instantiates.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ""}]
-set library_name [join [concat $level $revision $lib_corner] _]
+set grade [expr {[info exists ::env(MODEL_GRADE)] ? $::env(MODEL_GRADE) : ""}]
+set library_name [join [concat $level $revision $grade $lib_corner] _]
 write_timing_model -library_name $library_name -cell_name $level $out_dir/${level}_$lib_corner.lib
 
 # Give the data inputs the early load that their driver sees, for the models of release 1.1

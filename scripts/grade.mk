@@ -73,11 +73,18 @@ grade_env = GRADE=$(GRADE) BUILD_ROOT=$(abspath $(GRADE_ROOT)) NETLIST=$(abspath
   SPARE_TARGETS=$(abspath $(call grade_targets,$(1)))
 
 # Target points of the spare groups, from the base's placed DEF
+# The tree stage puts a buffer at each port. In the update partition the register port's
+# buffers on the north edge then stood 21.3 um from the nearest group, over the 20.8 um
+# that the plan allows, so its pins count as cells there. Counted in the class partition,
+# whose pins all stand on one edge, they pulled the groups away from its logic (47.6 um
+# against 39.9).
+GRADE_SPARE_OPTIONS_lpm_update := --ports
+
 # $(1) level
 define grade_spare_targets
-$(call grade_targets,$(1)): $(BUILD)/$(call grade_folder,$(1))/place/$(1).def scripts/spare_sites.py
+$(call grade_targets,$(1)): $(BUILD)/$(call grade_folder,$(1))/place/$(1).def scripts/spare_sites.py scripts/grade.mk
 	@mkdir -p $$(@D)
-	@python3 scripts/spare_sites.py $$< --groups $(SPARE_GROUPS_$(1)) $$(addprefix --lef ,$$(SPARE_CELL_LEFS)) --out $$@ \
+	@python3 scripts/spare_sites.py $$< --groups $(SPARE_GROUPS_$(1)) $$(addprefix --lef ,$$(SPARE_CELL_LEFS)) $(GRADE_SPARE_OPTIONS_$(1)) --out $$@ \
 	  > $$(@D)/targets.log || { cat $$(@D)/targets.log; exit 1; }
 	@tail -1 $$(@D)/targets.log
 endef

@@ -6,9 +6,10 @@ REVISION_LEFS := $(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt
   $(foreach macro,$(MACROS_lpm_top),$(PLATFORM_DIR)/lef/$(macro).lef) \
   $(foreach part,$(PARTITIONS_lpm_top),$(BUILD)/$(part)/abstract/$(part).lef)
 
-# $(1) base DEF, $(2) short DEF, $(3) report, $(4) more options
+# $(1) base DEF, $(2) short DEF, $(3) report, $(4) more options, $(5) LEF views, those of the
+# 1.0 partitions when empty
 compare_revisions = python3 scripts/compare_revisions.py $(1) $(2) --die-height $(SHORT_DIE_HEIGHT) \
-  $(foreach lef,$(REVISION_LEFS),--lef $(lef)) --report $(3) $(4)
+  $(foreach lef,$(or $(5),$(REVISION_LEFS)),--lef $(lef)) --report $(3) $(4)
 
 .PHONY: revision-check-floorplan revision-check revision-check-damaged
 

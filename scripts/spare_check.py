@@ -216,7 +216,11 @@ def main():
             x, y = components[name]["x"], components[name]["y"]
             width, height = sizes[components[name]["master"]]
             for block, x0, y0, x1, y1 in blocks:
-                if x < x1 + HALO_UM and x + width > x0 - HALO_UM and y < y1 + HALO_UM and y + height > y0 - HALO_UM:
+                # compare in nanometres, since sums of microns in floating point can land a
+                # cell that abuts the halo a fraction of a picometre inside it
+                box = [round(v * 1000) for v in (x, y, x + width, y + height, x0, y0, x1, y1)]
+                halo = round(HALO_UM * 1000)
+                if box[0] < box[6] + halo and box[2] > box[4] - halo and box[1] < box[7] + halo and box[3] > box[5] - halo:
                     faults.append(f"{name}: inside the {HALO_UM} um halo of {block}")
 
     # farthest logic cell from its nearest group

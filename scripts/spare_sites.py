@@ -50,6 +50,30 @@ def read_logic(path, sizes):
     return centres
 
 
+def read_pins(path):
+    units = 1000
+    pins = []
+    inside = False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("PINS"):
+                inside = True
+            elif line.startswith("END PINS"):
+                break
+            elif inside:
+                statement += line
+                if not line.rstrip().endswith(";"):
+                    continue
+                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+                if place and "USE POWER" not in statement and "USE GROUND" not in statement:
+                    pins.append((int(place.group(1)) / units, int(place.group(2)) / units))
+                statement = ""
+    return pins
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -65,10 +89,16 @@ def main():
     parser.add_argument("def_file", help="released DEF of the level")
     parser.add_argument("--groups", type=int, required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--ports", action="store_true",
+                        help="count each pin as a cell, for a placed DEF whose port buffers come later")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     cells = read_logic(args.def_file, read_sizes(args.lef))
+    if args.ports:
+        pins = read_pins(args.def_file)
+        print(f"spare_sites: {len(pins)} pins counted as cells", flush=True)
+        cells += pins
     if len(cells) < args.groups:
         raise SystemExit(f"spare_sites: {len(cells)} logic cells for {args.groups} groups")
     print(f"spare_sites: {len(cells)} logic cells, {args.groups} groups", flush=True)

@@ -171,8 +171,9 @@ SPARE_CHECK_LEFS := $(SPARE_CELL_LEFS) $(foreach macro,$(MACROS_lpm_class) $(MAC
   $(foreach part,$(SPARE_PARTITIONS),$(BUILD)/$(part)_spare/abstract/$(part).lef)
 spare_level = $(if $(filter lpm_top%,$(1)),lpm_top,$(patsubst %_spare,%,$(1)))
 
-# $(1) folder, $(2) DEF, $(3) report, $(4) groups, $(5) limit, $(6) revision byte or empty
-spare_check_command = python3 scripts/spare_check.py $(2) $(addprefix --lef ,$(SPARE_CHECK_LEFS)) \
+# $(1) folder, $(2) DEF, $(3) report, $(4) groups, $(5) limit, $(6) revision byte or empty,
+# $(7) LEF views of cells, macros and partitions, those of 1.2 when empty
+spare_check_command = python3 scripts/spare_check.py $(2) $(addprefix --lef ,$(or $(7),$(SPARE_CHECK_LEFS))) \
   --groups $(4) --limit $(5) $(if $(6),--revision $(6)) --report $(3)
 
 define spare_check_target

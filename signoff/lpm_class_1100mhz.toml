@@ -65,6 +65,11 @@ start = "build/lpm_class_spare/final/lpm_class.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 lays the partition out again at 0.909 ns inside the outline of 1.3 and with its pins, which the floorplan draws from the 1.0 placement file"
 
+# spare table of the hand-off, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lpm_class_1100mhz/spares.csv"
+built = "build/handoff/lpm_class_1100mhz/spares.csv"
+
 # root gates closed while idle, and response locations beside a stash entry
 [[extra_bench]]
 top = "lpm_gate_tb"

@@ -80,6 +80,23 @@ start = "build/lpm_top_metal/final/lpm_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 lays the top out again at 0.909 ns inside the outline of the 1.3 base revision and with its pins, which the floorplan draws from the 1.0 base placement file"
 
+# hand-off views of release 2.0, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lpm_top_1100mhz/lpm_top.lef"
+built = "build/handoff/lpm_top_1100mhz/lpm_top.lef"
+
+[[rebuilt]]
+committed = "views/lpm_top_1100mhz/pins.csv"
+built = "build/handoff/lpm_top_1100mhz/pins.csv"
+
+[[rebuilt]]
+committed = "views/lpm_top_1100mhz/lpm_top_*.lib"
+built = "build/handoff/lpm_top_1100mhz/lpm_top_*.lib"
+
+[[rebuilt]]
+committed = "views/lpm_top_1100mhz/spares.csv"
+built = "build/handoff/lpm_top_1100mhz/spares.csv"
+
 # root gates closed while idle, and response locations beside a stash entry
 [[extra_bench]]
 top = "lpm_gate_tb"

@@ -89,6 +89,23 @@ max = 381.54
 figure = "die_area_um2"
 max = 253200
 
+# hand-off views of release 2.0, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lpm_top_short_1100mhz/lpm_top.lef"
+built = "build/handoff/lpm_top_short_1100mhz/lpm_top.lef"
+
+[[rebuilt]]
+committed = "views/lpm_top_short_1100mhz/pins.csv"
+built = "build/handoff/lpm_top_short_1100mhz/pins.csv"
+
+[[rebuilt]]
+committed = "views/lpm_top_short_1100mhz/lpm_top_*.lib"
+built = "build/handoff/lpm_top_short_1100mhz/lpm_top_*.lib"
+
+[[rebuilt]]
+committed = "views/lpm_top_short_1100mhz/spares.csv"
+built = "build/handoff/lpm_top_short_1100mhz/spares.csv"
+
 # root gates closed while idle, and response locations beside a stash entry
 [[extra_bench]]
 top = "lpm_gate_tb"
