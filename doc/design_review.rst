@@ -615,3 +615,18 @@ full-load switching both grow by 1.1, so the idle ratio moves only from 8.77%
 to about 8.78%. A 1 ps time step draws the half period of 0.4545 ns as 455 ps,
 and 7,168 lookups in 8,192 cycles of 910 ps give 961.538 M/s against the goal
 of 961.5 M/s. One lost lookup gives 961.404 M/s and fails the goal.
+
+Two mutants of the update partition had survived since release 1.2. The root
+clock gate's enable stuck at 1 is now caught: the extra bench
+``tb/lpm_gate_tb.sv`` fails when any of the six root gates passes an edge in
+the idle window, which the idle-power rule makes part of the specification
+(run ``idle_gates``, in the mutant runs of ``lpm_update_metal`` and
+``lpm_update_1100mhz``). The mutant ``u_sequencer.found`` stuck at 1 in the
+logic of ``response_in_stash`` still survives, in both configurations. It
+changes a response only when a class answers with its hit clear and its stash
+bit set. A class computes both from the same hit and registers them together,
+so no input at the block's ports gives that answer, and the specification
+defines no outcome for it at the partition's ports, so no test can assert one.
+The extra bench's ``stash_location`` run checks every response location beside
+stash entries against the model and catches a corrupted field, but not this
+mutant. It is listed as a miss, and the control draw passes at 19 of 20.

@@ -64,6 +64,324 @@ against the base's 10,119 (Raiatea-LPM plan, section Planned size). The
 logic, ports and pin order are held to the base's by the short revision's
 sign-off.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1 GHz speed grade of both revisions. It does exactly
+what 1.3 does: the same RTL, registers, ``ID`` value (0x4C504D03), commands,
+SRAMs and 12-cycle latency. Only the implementation changes. Every level was
+laid out again from the 1.3 RTL for ``core_clk`` at 0.909 ns (r19), inside
+the 1.3 outlines and with the 1.3 pins. Its hand-off folders are
+``lpm_top_1100mhz`` (base) and ``lpm_top_short_1100mhz`` (short), with
+``lpm_class_1100mhz`` and ``lpm_update_1100mhz`` for the partitions. Every
+netlist, extraction, timing view and spare table of 2.0 is new, so take all
+of them from the 2.0 folders and none from 1.3.
+
+Nothing changes at the block's edge. The abstract and the pin table of each
+revision equal those of 1.3 byte for byte, so the outline, the 251 signal
+pins, the M7 supply straps and the feed points stay as they are in your
+floorplan. The partitions keep their outlines and pins and stand at the same
+places in the top, the three SRAMs of the top keep theirs, and the scan ports
+are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Change from 1.3
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz) at SS in ``func``, with 27.3 ps of setup
+       uncertainty and 10 ps of hold uncertainty. ``reg_clk`` stays at 5 ns
+       and the shift clock at 10 ns on both pins, with their 1.3
+       uncertainties.
+   * - Lookup rate
+     - Up to 962.6 M/s, seven lookups in eight cycles as before. The
+       testbench runs a 910 ps clock and measured 961.5 M/s.
+   * - Port budgets
+     - Unchanged in picoseconds (section Pins and budgets), so your side of
+       each port keeps the time that it had. They still count from the mean
+       clock arrival at the block's registers.
+   * - Integration SDC
+     - Written from the grade's constraints. The ``core_clk`` budgets count
+       from ``ua_data[103]`` in the base and from
+       ``u_default_table.hold_word[29]`` in the short revision. Take the
+       name from the 2.0 SDC of the revision that you place.
+   * - Netlists
+     - New at every level, with new cell and net names. The spare groups
+       (12 in each class partition, 15 in the update partition, 8 in each
+       top) stand at new places and are all unused, so the 2.0
+       ``spares.csv`` has no ``used_by`` column. Revision bit 0 is driven
+       by ``u_apb_port.u_revision.u_bit0_other``, as in 1.3.
+   * - Scan chains
+     - The same ten chains on the same ports, stitched again by location.
+       Chains 0 to 7 hold 1,688 flops, except chains 2 and 6 with 1,689.
+       Chain 8 holds 3,563 and chain 9 holds 243, since the write-error flag
+       of 1.3 now sits in chain 9. Both revisions share one chain order.
+       Generate the test patterns again from the 2.0 netlists.
+   * - Timing models
+     - New Liberty of each revision at SS, TT and FF, written from its 2.0
+       layout (section Timing models of 2.0).
+   * - GDS, SPEF
+     - Written from the 2.0 layouts. The top's GDS merges the 2.0
+       partitions.
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - south
+     - 1.1 GHz (0.909 ns)
+     - 100 MHz
+     - 27.3 ps (300 ps in ``shift``)
+     - 10 ps
+   * - ``reg_clk``
+     - north
+     - 200 MHz
+     - 100 MHz
+     - 150 ps (300 ps in ``shift``)
+     - 10 ps
+
+The trees were built again to the same budget of 595 ps of insertion delay
+and 100 ps of skew. The figures below come from flat timing at SS on sign-off's
+extraction, from the clock pin to every register and macro clock pin of all
+three levels (r19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Revision
+     - Insertion delay
+     - Skew
+     - Run
+   * - ``core_clk``
+     - base
+     - 309.4 to 343.8 ps
+     - 34.3 ps
+     - r19
+   * - ``core_clk``
+     - short
+     - 313.6 to 349.3 ps
+     - 35.7 ps
+     - r19
+   * - ``reg_clk``
+     - base
+     - 112.6 to 116.0 ps
+     - 3.4 ps
+     - r19
+   * - ``reg_clk``
+     - short
+     - 100.6 to 104.0 ps
+     - 3.4 ps
+     - r19
+
+As in 1.0, your tree must deliver ``core_clk`` to the pin early by the
+block's insertion delay, which the 2.0 models carry as clock tree path arcs.
+Balance to the 2.0 figures, because the trees are new.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The block draws more power at 1.1 GHz. Sign-off takes it at TT with a 0.7 V
+supply in the testbench's workload at the grade's clock.
+
+.. list-table:: Supply in the workload, TT, partitions and SRAMs included
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Revision
+     - Power
+     - Current
+     - Run
+   * - Base
+     - 162.2 mW (156.8 mW in 1.3)
+     - 232 mA at 0.7 V (224 mA in 1.3)
+     - r19
+   * - Short
+     - 162.2 mW (156.8 mW in 1.3)
+     - 232 mA at 0.7 V (224 mA in 1.3)
+     - r19
+
+The idle check measures the standard-cell power of the whole block at TT in
+two windows of the same workload: a load window of 7,168 lookups accepted in
+8,192 cycles (961.5 M/s), and an idle window with the clocks running and no
+lookup or command. The limit of the idle ratio stays 15%.
+
+.. list-table:: Standard-cell power at TT, idle check
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Revision
+     - Under load
+     - Idle
+     - Run
+   * - Base
+     - 44.200 mW (40.420 mW in 1.3)
+     - 4.006 mW (3.543 mW in 1.3)
+     - r19
+   * - Short
+     - 44.230 mW (40.440 mW in 1.3)
+     - 3.964 mW (3.556 mW in 1.3)
+     - r19
+
+The idle ratio is 9.06% in the base revision and 8.96% in the short one
+(8.77% and 8.79% in 1.3), against the 15% limit (r19).
+
+The higher current raises the static IR drop at every level. The drop is
+analysed as for 1.0, from the same 1,159 feed points at the crossings of the
+M7 straps with the DPU's M8 straps, with the 3% per rail shared out as 2.0%
+for the top and 1.0% for each partition. If your M8 straps lie at another
+pitch or offset, take the drop again.
+
+.. list-table:: Static IR drop, both revisions alike (r19)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Rail
+     - Top
+     - Worst partition
+     - Total, limit 3%
+   * - VDD
+     - 1.724%
+     - ``lpm_class`` 0.585%
+     - 2.308% (2.126% in 1.3)
+   * - VSS
+     - 1.744%
+     - ``lpm_update`` 0.491%
+     - 2.235% (2.170% in 1.3)
+
+Timing models of 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Each revision has its own 2.0 models at SS, TT and FF, written like those of
+1.3 from the final layout with the partitions' 2.0 timing views, from the
+grade's functional constraints without the port driver, each corner in a
+session of its own. The data inputs carry the early load that the 1.1 models introduced
+(section Timing views and what they leave out). Keep the hold margin that
+section gives for 1.1 on the ``lk_`` and ``scan_in`` inputs, which was
+measured on the 1.1 models and not again on 2.0. The library names carry
+the grade (``lpm_top_1100mhz_ss``, ``lpm_top_short_1100mhz_ss``), so a
+timer's log tells a 2.0 model from a 1.3 one, while the cell is still named
+``lpm_top``.
+
+The 2.0 arcs are of the new layout, so do not reuse any 1.3 figure. The
+worst arc of each kind at SS moved as follows.
+
+.. list-table:: Worst arc at SS, 1.3 and 2.0 models (ps)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Arc
+     - Base 1.3
+     - Base 2.0
+     - Short 1.3
+     - Short 2.0
+   * - ``lk_`` setup
+     - 86.3
+     - -34.2
+     - 46.6
+     - -7.2
+   * - ``lk_`` hold
+     - 222.7
+     - 246.3
+     - 242.6
+     - 204.3
+   * - ``lk_ready`` clock to output
+     - 625.9
+     - 549.5
+     - 636.1
+     - 545.4
+   * - ``rs_`` clock to output
+     - 632.8
+     - 555.8
+     - 629.4
+     - 530.8
+   * - ``reg_`` setup
+     - 678.9
+     - 758.3
+     - 668.0
+     - 751.6
+   * - ``reg_prdata`` clock to output
+     - 330.3
+     - 314.5
+     - 309.2
+     - 302.4
+   * - ``scan_in`` hold
+     - 232.9
+     - 228.7
+     - 230.2
+     - 216.5
+
+The models were compared with flat timing of the same revision at SS and FF,
+arc by arc, with ideal and with driven ports, under the same tolerance as
+before (``make handoff-models-check-lpm_top_1100mhz`` and
+``handoff-models-check-lpm_top_short_1100mhz``, r19). Each revision has 980
+arcs per corner, and all groups passed. The TT models were not compared.
+
+.. list-table:: Worst difference of the 2.0 models, model less flat timing (ps)
+   :header-rows: 1
+   :widths: 16 10 16 14 14 15 15
+
+   * - Ports
+     - Arcs
+     - Limit of the worst arc
+     - Base SS
+     - Base FF
+     - Short SS
+     - Short FF
+   * - ``core_rst_n``
+     - 2
+     - 4.0
+     - +3.14
+     - +1.28
+     - +2.00
+     - -0.35
+   * - ``lk_*``
+     - 376
+     - 4.0
+     - +3.60
+     - -3.71
+     - +3.57
+     - +1.59
+   * - ``reg_*``
+     - 318
+     - 12.0
+     - +5.03
+     - +1.98
+     - +4.18
+     - +1.27
+   * - ``rs_*``
+     - 204
+     - 4.0
+     - +1.15
+     - -0.49
+     - -0.54
+     - +0.46
+   * - ``scan_*``
+     - 80
+     - 6.0
+     - +2.41
+     - +1.62
+     - +2.17
+     - +1.22
+
+The ``lk_`` arcs come within 0.3 ps of their 4.0 ps limit (3.71 ps at FF in
+the base), closer than the 3.34 ps of 1.0 on which the port term of the
+tolerance rests. The arcs of ``reg_psel`` and ``reg_penable`` meet the typical-only FIFO macros
+and stay estimates.
+
 Release 1.3
 -----------
 

@@ -229,6 +229,16 @@ record beside it has the report lines, the diagnosis and the fix.
      - not run
      - 1.3 layouts unchanged
 
+   * - `r19 <r19_grade_1100mhz.rst>`_ layout and sign-off of the 1.1 GHz grade, every level
+     - ``841f597``
+     - GDS of every 2.0 level; SIGNOFF PASS at every level; project checks of both 2.0 tops pass
+     - +11.2 / +15.2 / +116.6 / +97.6; flat +48.1 / +48.1
+     - 0
+     - +5.5 / +6.3 / +8.5 / +10.8; flat +5.3 / +5.5
+     - 1 / 0 / 5 / 5 tracks at global route
+     - drc pass, 0 router violations
+     - 14,291 / 18,428 / 10,715 / 10,467 placed cells
+
 ``runs/signoff.csv`` holds the main figures of every level's whole sign-off
 run and is written by the sign-off command's ``--record`` option.
 

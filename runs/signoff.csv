@@ -72,6 +72,25 @@ lpm_top,setup_slack_ns,0.077185
 lpm_top,synth_cells,3976
 lpm_top,timed_endpoints,8394
 lpm_top,wire_length_um,343539
+lpm_top_1100mhz,bench_idle_end_ns,15910.4
+lpm_top_1100mhz,bench_idle_start_ns,14046.8
+lpm_top_1100mhz,bench_latency_cycles,12
+lpm_top_1100mhz,bench_load_end_ns,13785.1
+lpm_top_1100mhz,bench_load_start_ns,6330.4
+lpm_top_1100mhz,bench_lookup_mps,961.538
+lpm_top_1100mhz,cell_area_um2,1301.85
+lpm_top_1100mhz,core_area_um2,246520
+lpm_top_1100mhz,die_area_um2,275188
+lpm_top_1100mhz,excepted_endpoints,8
+lpm_top_1100mhz,exceptions,6
+lpm_top_1100mhz,hold_slack_ns,0.008546
+lpm_top_1100mhz,max_delays_ns,0.909
+lpm_top_1100mhz,period_ns,0.909
+lpm_top_1100mhz,power_mw,162.247
+lpm_top_1100mhz,setup_slack_ns,0.116604
+lpm_top_1100mhz,synth_cells,4020
+lpm_top_1100mhz,timed_endpoints,8418
+lpm_top_1100mhz,wire_length_um,345775
 lpm_top_eco,bench_idle_end_ns,17025
 lpm_top_eco,bench_idle_start_ns,14977
 lpm_top_eco,bench_latency_cycles,12
@@ -129,6 +148,25 @@ lpm_top_short,setup_slack_ns,0.108683
 lpm_top_short,synth_cells,3976
 lpm_top_short,timed_endpoints,8394
 lpm_top_short,wire_length_um,341462
+lpm_top_short_1100mhz,bench_idle_end_ns,15910.4
+lpm_top_short_1100mhz,bench_idle_start_ns,14046.8
+lpm_top_short_1100mhz,bench_latency_cycles,12
+lpm_top_short_1100mhz,bench_load_end_ns,13785.1
+lpm_top_short_1100mhz,bench_load_start_ns,6330.4
+lpm_top_short_1100mhz,bench_lookup_mps,961.538
+lpm_top_short_1100mhz,cell_area_um2,1283.89
+lpm_top_short_1100mhz,core_area_um2,246520
+lpm_top_short_1100mhz,die_area_um2,253172
+lpm_top_short_1100mhz,excepted_endpoints,8
+lpm_top_short_1100mhz,exceptions,6
+lpm_top_short_1100mhz,hold_slack_ns,0.010836
+lpm_top_short_1100mhz,max_delays_ns,0.909
+lpm_top_short_1100mhz,period_ns,0.909
+lpm_top_short_1100mhz,power_mw,162.245
+lpm_top_short_1100mhz,setup_slack_ns,0.097561
+lpm_top_short_1100mhz,synth_cells,4020
+lpm_top_short_1100mhz,timed_endpoints,8418
+lpm_top_short_1100mhz,wire_length_um,345654
 lpm_top_short_eco,bench_idle_end_ns,17025
 lpm_top_short_eco,bench_idle_start_ns,14977
 lpm_top_short_eco,bench_latency_cycles,12
@@ -230,19 +268,19 @@ lpm_update_1100mhz,bench_latency_cycles,12
 lpm_update_1100mhz,bench_load_end_ns,13785.1
 lpm_update_1100mhz,bench_load_start_ns,6330.4
 lpm_update_1100mhz,bench_lookup_mps,961.538
-lpm_update_1100mhz,cell_area_um2,2796.53
+lpm_update_1100mhz,cell_area_um2,2801.36
 lpm_update_1100mhz,core_area_um2,5813.34
 lpm_update_1100mhz,die_area_um2,6490.78
 lpm_update_1100mhz,excepted_endpoints,128
 lpm_update_1100mhz,exceptions,14
-lpm_update_1100mhz,hold_slack_ns,0.005257
+lpm_update_1100mhz,hold_slack_ns,0.006274
 lpm_update_1100mhz,max_delays_ns,0.909
 lpm_update_1100mhz,period_ns,0.909
-lpm_update_1100mhz,power_mw,9.38023
-lpm_update_1100mhz,setup_slack_ns,0.014518
+lpm_update_1100mhz,power_mw,9.37119
+lpm_update_1100mhz,setup_slack_ns,0.015178
 lpm_update_1100mhz,synth_cells,15378
 lpm_update_1100mhz,timed_endpoints,15408
-lpm_update_1100mhz,wire_length_um,111960
+lpm_update_1100mhz,wire_length_um,111508
 lpm_update_metal,bench_idle_end_ns,17025
 lpm_update_metal,bench_idle_start_ns,14977
 lpm_update_metal,bench_latency_cycles,12

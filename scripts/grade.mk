@@ -188,3 +188,19 @@ $(foreach part,$(PARTITIONS_lpm_top),$(eval early-$(part)_$(GRADE): place-$(part
 
 early-lpm_top_$(GRADE): $(GRADE_NETLIST_lpm_top) $(GRADE_MANIFESTS)
 	signoff run signoff/lpm_top_$(GRADE).toml --early $(GRADE_NETLIST_lpm_top) --out $(BUILD)/signoff/early_lpm_top_$(GRADE)
+
+# Pictures of the routed 2.0 levels
+define grade_picture
+.PHONY: picture-routed-$(1)
+picture-routed-$(1): runs/$(1)_routed.png
+
+runs/$(1)_routed.png: $(BUILD)/$(1)/final/$(2).def
+	@echo "picture: $(1) routed"
+	@LEVEL=$(2) REVISION=$(call folder_revision,$(1)) GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(abspath $(GRADE_ROOT)) \
+	  GRADE_PIN_PLACEMENT=$(abspath $(GRADE_PINS_$(2))) \
+	  PICTURE_DEF=$(abspath $(BUILD)/$(1)/final/$(2).def) PICTURE=$(abspath $$@) \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_ROUTED_$(2)) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit -no_splash flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+endef
+
+$(eval $(call grade_picture,lpm_top_$(GRADE),lpm_top))

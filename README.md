@@ -6,9 +6,10 @@ searches four route classes held in hashed SRAM buckets, falls back to the
 VRF's default index, and returns a 32-bit next-hop record 12 cycles later.
 Routes, defaults and records are written through an APB register port. The
 block is built in ASAP7 at 1.0 GHz (SS corner) as a top level with four copies
-of a class partition and one update partition, 37 SRAMs in all.
+of a class partition and one update partition, 37 SRAMs in all, and release
+2.0 lays it out again at 1.1 GHz.
 
-<img src="runs/lpm_top_routed.png" alt="Routed top level, base revision" width="480">
+<img src="runs/lpm_top_1100mhz_routed.png" alt="Routed top level of release 2.0, base revision" width="480">
 
 The block comes in two revisions of one design, with the same core, partitions,
 SRAMs, pins and logic. The base outline is 663.552 x 414.72 um. The short
@@ -25,6 +26,47 @@ groups of spare cells to every level and reads the revision byte of `ID` from
 tie cells that a metal change can swap. Release 1.1 added an even parity bit to
 each default entry and reports its errors on `rs_error`. None of them changes
 the pins, outline, partitions' places, latency or rate of 1.0.
+
+## Release 2.0, the 1.1 GHz grade
+
+Release 2.0 runs `core_clk` at 0.909 ns (1.1 GHz) at SS with exactly the
+function of 1.3: the same RTL with the 1.1, 1.2 and 1.3 patches, registers,
+`ID` 0x4C504D03, 12-cycle latency, SRAMs, outlines, partition places and
+pins. Every level was laid out again with its own constraints
+(`constraints/*_1100mhz.*.sdc`), and the spare groups are placed by a flow
+stage before the clock tree. The plan is in [doc/plan.rst](doc/plan.rst),
+section Speed grade 1.1 GHz, and what changes for integration in
+[doc/integration.rst](doc/integration.rst), section Release 2.0.
+
+All four 2.0 levels gave **SIGNOFF PASS** (r19, layouts of `841f597`): the
+partitions with 30 checks passed and both tops with 31, with frozen tables
+that hold ports, pins, pin order and outline to 1.3. The project's own checks
+passed on both 2.0 tops. **Release 2.0 is not yet made**: `make signoff`
+(which now signs off 2.0 and 1.3, with 1.0 to 1.2 under `make signoff-earlier`,
+whose last run is r17) has not yet run from a clean checkout, so its wall time
+and memory are not measured, and no release run, release commit or release
+note of 2.0 exists yet. Nothing is left in [signoff/pending](signoff/pending).
+
+| Target (specification) | Limit | Base 2.0 | Short 2.0 | Run |
+| --- | --- | --- | --- | --- |
+| Core clock at SS | 1.1 GHz (0.909 ns, 27.3 ps uncertainty) | top +116.6 ps, class +11.2 ps, update +15.2 ps | top +97.6 ps | r19 |
+| Hold at FF | 10 ps uncertainty | top +8.5 ps, class +5.5 ps, update +6.3 ps | top +10.8 ps | r19 |
+| Flat timing, whole block | 0.909 ns at SS, hold at FF | setup +48.1 ps, hold +5.3 ps, shift +711.0 ps | setup +48.1 ps, hold +5.5 ps | r19 |
+| Lookup rate, latency | 961.5 M/s, 16 cycles | 961.538 M/s, 12 cycles | same bench | r19 |
+| Clock insertion delay and skew, flat | 595 ps, 100 ps | `core_clk` 309.4 to 343.8 ps, skew 34.3 ps | 313.6 to 349.3 ps, 35.7 ps | r19 |
+| Static IR drop with the worst partition | 3% per rail | 2.308% (VDD), 2.235% (VSS) | the same | r19 |
+| Idle standard-cell power | 15% of full load | 9.06% (4.006 of 44.200 mW) | 8.96% (3.964 of 44.230 mW) | r19 |
+| SLVT share | 32% per level and total | 11.76% total, class 12.70% | 11.86% total | r19 |
+| Outline | 275,200 um2 (short 253,200) | 275,188 um2, as 1.3 | 253,172 um2, as 1.3 | r19 |
+| Mutants with the extra bench | sign-off's bars | class 28 of 30, 19 of 20; update 30 of 30, 19 of 20 | | r19 |
+
+The re-timing of the 1.3 layouts at 0.909 ns, which sized the job, is r18:
+the class correction missed by 19.9 ps and the top's `tbl_rdata` path by
+11.2 ps. The first 2.0 layout closed both without an RTL change. Known misses:
+the mutant `u_sequencer.found` stuck at 1 survives, because no input at the
+block's ports can give the class answer that it needs (hit clear with the
+stash bit set), and the specification defines no outcome for it at the
+partition's ports; it is listed in doc/design_review.rst.
 
 ## Release 1.3
 
@@ -53,9 +95,10 @@ left in [signoff/pending](signoff/pending).
   where the layout has none: the count leaves out cells with no connected
   pin, and the bit 0 swap connects one tie cell and leaves the other open. The
   goals allow 1 for that reason, and the base layers item holds the layout.
-- The 1.3 tops' DEF is the 1.2 tops' with a first comment line naming the
-  release, because sign-off refuses a frozen start whose bytes equal the final
-  layout.
+- The 1.3 tops' DEF is the 1.2 tops' file as it stands. They carry no frozen
+  table, since it would compare the file with itself; the partition's change
+  is held by `lpm_update_metal`'s frozen table, and the levels check ties each
+  top's GDS to that run (signed off again in r19).
 
 | Target (specification) | Limit | Base 1.3 | Short 1.3 | Run |
 | --- | --- | --- | --- | --- |
