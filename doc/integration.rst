@@ -434,9 +434,10 @@ access that failed. Where a bridge posts writes and drops the error, poll
 ``STATUS`` after a burst of pushes: bit 4 tells that a write since the last
 ``STATUS`` read was refused, and your driver must then find out which commands
 were taken, for example from the responses that arrive. A read of ``STATUS``
-clears the flag, so only one agent should read it. A push made up to 30 ns
-after ``core_rst_n`` falls can be dropped without an error and without
-setting the flag, so treat every push around a core reset as lost.
+clears the flag, so only one agent should read it. A push made in the push
+window after a core reset (Raiatea-LPM interface, section Register port) can
+be dropped without an error and without setting the flag, so treat every push
+around a core reset as lost.
 
 To make a later metal change on 1.3, start from the 1.3 database and leave the
 used spares alone. The ``used_by`` column of each 1.3 ``spares.csv`` marks the
@@ -823,7 +824,11 @@ Clocks
 
 The two clocks are asynchronous to each other, and the only crossings lie
 inside the update partition. In the shift mode both clock pins carry the
-100 MHz shift clock.
+100 MHz shift clock. Either clock may stop in normal use while the other runs:
+with ``reg_clk`` stopped, lookups and ``lk_ready`` go on, and a core reset's
+flush completes once ``reg_clk`` runs again; with ``core_clk`` stopped, ``ID``
+and ``STATUS`` read normally and pushes are taken until the command FIFO is
+full.
 
 .. list-table::
    :header-rows: 1
@@ -899,8 +904,8 @@ synchronised in the domain that it resets and held inside the block for at least
 synchronous reset, so the clock of a domain must run while its reset is low
 and after it rises. At power-up, hold both resets low while both clocks run.
 The two resets need no order between them, and either one can be asserted
-alone at any time. A pulse of 2 ns or more on ``core_rst_n`` always resets the
-core domain.
+alone at any time. Raiatea-LPM interface, section Resets, gives the shortest
+pulse on each reset pin that always resets its domain.
 
 .. list-table::
    :header-rows: 1
@@ -909,12 +914,12 @@ core domain.
    * - Reset
      - Effect alone
    * - ``core_rst_n``
-     - ``lk_ready`` falls within five ``core_clk`` edges. Lookups in flight
-       are dropped. Every table is cleared and reinitialised, which takes
-       2,048 cycles and a few more after the internal reset ends, with
-       ``lk_ready`` low throughout. Class lengths and counters return to their
-       reset values, the running command is abandoned and both FIFOs are
-       flushed. Pushes over APB complete with ``reg_pslverr`` until the flush
+     - ``lk_ready`` falls, and lookups whose result would come after it
+       falls are dropped. Every table is cleared and reinitialised, with
+       ``lk_ready`` low throughout. Raiatea-LPM interface, section Core
+       reset, gives the edges at which ``lk_ready`` falls and rises. Class
+       lengths and counters return to their reset values, the running
+       command is abandoned and both FIFOs are flushed. Pushes over APB complete with ``reg_pslverr`` until the flush
        has completed and the initialisation has ended.
    * - ``reg_rst_n``
      - ``reg_pready`` is low while the register domain is in reset. When the

@@ -199,14 +199,15 @@ complete with ``reg_pslverr`` high, return zero and change nothing.
    * - 0x004
      - ``STATUS``
      - R
-     - ``[0]`` core ready, ``[1]`` flush busy, ``[2]`` command FIFO cannot
-       take a command, ``[3]`` response FIFO empty, ``[4]`` write error
+     - ``[0]`` core ready, ``[1]`` flush busy, ``[2]`` command FIFO full,
+       ``[3]`` response FIFO empty, ``[4]`` write error
        (from release 1.3, section Write errors), ``[13:8]`` free command
        places (0 to 32), ``[22:16]`` responses waiting (0 to 64)
    * - 0x010 to 0x01C
      - ``CMD0`` to ``CMD3``
      - R/W
-     - Command staging, bits 31:0 to 127:96 of the next command
+     - Command staging, bits 31:0 to 127:96 of the next command. A push
+       leaves them unchanged.
    * - 0x020
      - ``PUSH``
      - W
@@ -261,16 +262,26 @@ at once with ``reg_pslverr`` high and read data zero. A read of a response
 therefore never waits, so software can always drain responses while pushes are
 refused.
 
-``STATUS`` fields follow the FIFOs through synchronisers, so they can lag by a
-few register cycles. They never report more room or more responses than there
-are. The response FIFO holds 64 responses. If software pops nothing, the block
-takes between 96 and 98 commands before it refuses pushes, depending on where
-the command being run stands.
+``STATUS`` fields follow the core side through two-stage synchronisers, so a
+read that completes up to three register cycles after the core changes a field
+(four with a late capture, section Resets) can still return the old value.
+They never report more room or more responses than there are. The response
+FIFO holds 64 responses. If software pops nothing, the block holds at most 96
+to 98 commands, depending on where the command being run stands; a push is
+refused earlier whenever the command FIFO is full.
 
-The register side learns of a core reset through synchronisers. A push that
-completes up to 30 ns after ``core_rst_n`` falls can therefore still complete
-without ``reg_pslverr``. Such a command is dropped by the flush and produces no
-response.
+The register side learns of a core reset through synchronisers: the core
+changes its flush request and core ready levels six ``core_clk`` edges after
+``core_rst_n`` falls (a three-stage synchroniser, the partition reset
+register, the update partition's reset register, then the flush and ready
+registers), and the register side decides a push at the end of its setup
+phase, three ``reg_clk`` edges after those levels change (a two-stage
+synchroniser, then the decision register). A push that completes up to six
+``core_clk`` cycles plus three ``reg_clk`` cycles after ``core_rst_n`` falls
+(21 ns at 1.0 GHz and 200 MHz), with one cycle more of a clock whose
+synchroniser captures late (section Resets), can therefore still complete
+without ``reg_pslverr``; this is the push window after a core reset. Such a
+command is dropped by the flush and produces no response.
 
 Write errors
 ~~~~~~~~~~~~
@@ -315,8 +326,8 @@ The cases in which a set, a clear and a reset meet are these:
        read data is taken again when the reset ends.
    * - Core reset, initialisation or flush
      - Do not change the flag. Pushes refused in that time set it.
-   * - A push that completes up to 30 ns after ``core_rst_n`` falls without
-       ``reg_pslverr``
+   * - A push that completes in the push window after a core reset
+       (section Register port) without ``reg_pslverr``
      - Does not set the flag, although the flush drops the command (section
        Register port). Software that resets the core must assume that pushes
        made around the reset are lost.
@@ -520,10 +531,140 @@ Hashing and buckets
 -------------------
 
 Way ``w`` of a class maps a masked key to bucket ``h(w)``, whose bit ``i`` is
-the parity of ``masked & M[8w + i]``. The 76-bit constants ``M`` are listed in
-the hash package of the RTL and are part of this specification. Bucket ``b`` of
+the parity of ``masked & M[8w + i]``. The 76-bit constants ``M`` are part of
+this specification and are listed below in hexadecimal, with bit 75 at the
+left and bit 0, which meets ``masked[0]``, at the right. A class of ``WAYS``
+ways uses the rows of ways 0 to ``WAYS - 1``. Bucket ``b`` of
 way ``w`` has two slots, 0 and 1. A masked key can be stored only in one of its
 ``WAYS`` buckets or in the stash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - ``w``
+     - ``i``
+     - ``M[8w + i]``
+   * - 0
+     - 0
+     - ``0x6302AA36D2C77E073DA``
+   * - 0
+     - 1
+     - ``0x046B06A86855AAD889F``
+   * - 0
+     - 2
+     - ``0x3C897B552DD6C96FC75``
+   * - 0
+     - 3
+     - ``0x913FD04DE2B0448FFFD``
+   * - 0
+     - 4
+     - ``0xD9B4DEFAE25A5E5702F``
+   * - 0
+     - 5
+     - ``0x684BC338168F5AEE9E1``
+   * - 0
+     - 6
+     - ``0x143003A4A734A4BBD86``
+   * - 0
+     - 7
+     - ``0xD1C46F1525120FCDB2F``
+   * - 1
+     - 0
+     - ``0x89A07E462F09B7369D6``
+   * - 1
+     - 1
+     - ``0x8338BAD858686C9C751``
+   * - 1
+     - 2
+     - ``0xE3746B6B5884DB74ED6``
+   * - 1
+     - 3
+     - ``0xC0634BF3E2289E786A3``
+   * - 1
+     - 4
+     - ``0xF37D0F7F5E8E9F1E9C6``
+   * - 1
+     - 5
+     - ``0x7964CA909350CE11BB0``
+   * - 1
+     - 6
+     - ``0xEE58FF20AA4FFBF82E8``
+   * - 1
+     - 7
+     - ``0x040731BF45722749E3F``
+   * - 2
+     - 0
+     - ``0x9FB7C5EF2F4C92E8304``
+   * - 2
+     - 1
+     - ``0x56D0D991A06121DDC49``
+   * - 2
+     - 2
+     - ``0x8209FADDA3BAFF752D8``
+   * - 2
+     - 3
+     - ``0xB1B2F6FE0FBB8EE7A1F``
+   * - 2
+     - 4
+     - ``0x04ACE45E03AA4610172``
+   * - 2
+     - 5
+     - ``0x7904FCA60575F1F2B4B``
+   * - 2
+     - 6
+     - ``0x2C093ED2602630E7B33``
+   * - 2
+     - 7
+     - ``0xDB4795740AD9AA58CFC``
+   * - 3
+     - 0
+     - ``0xFA4BC3EF797761DDB5E``
+   * - 3
+     - 1
+     - ``0x261A088B2C68DB1BD98``
+   * - 3
+     - 2
+     - ``0x2570829209022BBB4A1``
+   * - 3
+     - 3
+     - ``0x23AD5A489CE82E9D73B``
+   * - 3
+     - 4
+     - ``0x4B3B9F5A6658CCC05CB``
+   * - 3
+     - 5
+     - ``0xCECA5B6863728548B16``
+   * - 3
+     - 6
+     - ``0xF852AFB3345EDDD8AC3``
+   * - 3
+     - 7
+     - ``0x58EEF077CDE9F6B2848``
+   * - 4
+     - 0
+     - ``0x1B3262F4DBE63688941``
+   * - 4
+     - 1
+     - ``0x28C4B524E252B8ABC4B``
+   * - 4
+     - 2
+     - ``0x062649FA4A3C5F39932``
+   * - 4
+     - 3
+     - ``0x4E480989697458DF2D0``
+   * - 4
+     - 4
+     - ``0x7E2B7F395628F796195``
+   * - 4
+     - 5
+     - ``0x585FF66CF8312954DBE``
+   * - 4
+     - 6
+     - ``0x1D07EA673016CB98246``
+   * - 4
+     - 7
+     - ``0x0EC5CEC7C457B3D56CD``
 
 A slot is free when its entry is not valid and has no uncorrectable error. A
 slot with an uncorrectable error counts as occupied. Its entry is never moved,
@@ -594,11 +735,13 @@ A code word with one bit in error is corrected. A word with two bits in error,
 or with a syndrome that names no position, is uncorrectable.
 
 ``INJECT_ENTRY`` and ``WRITE_RECORD`` plant errors from the ports: the enabled
-flip positions are inverted in the code word as it is written. ``INJECT_ENTRY``
-that finds the key in the table rewrites the same entry (``OK`` with the
-location). It returns ``IN_STASH`` or ``NOT_FOUND`` otherwise and changes
-nothing. ``CLEAR_SLOT`` writes an all-zero code word to a slot, whatever it
-held.
+flip positions are inverted in the code word as it is written. Two enabled
+flips of the same position cancel. ``INJECT_ENTRY`` that finds the key in the
+table rewrites the same entry (``OK`` with the location): it encodes the entry
+as read after correction and then inverts the flip positions, so on an entry
+that held a corrected single error one flip gives one error, not two. It
+returns ``IN_STASH`` or ``NOT_FOUND`` otherwise and changes nothing.
+``CLEAR_SLOT`` writes an all-zero code word to a slot, whatever it held.
 
 Every command that looks up a key reports the first uncorrectable entry it
 met (``ue_seen`` and its location): in the key's own buckets in way and slot
@@ -663,18 +806,24 @@ Resets
 Each clock domain has its own reset input. A reset input is synchronised in its
 own domain and held inside the block for at least 16 cycles of that domain
 after the input rises. A reset pulse of 2 ns or more on ``core_rst_n`` always
-resets the core domain.
+resets the core domain, and a pulse on ``reg_rst_n`` of one ``reg_clk``
+period plus 1 ns or more (6 ns at 200 MHz) always resets the register domain;
+a shorter ``reg_rst_n`` pulse can fall between two ``reg_clk`` edges and be
+missed. The bounds in cycles below count the clock edges after the input
+changes; where the first stage of a synchroniser captures a changing input
+late, a bound is one cycle of that clock longer.
 
 Core reset
 ~~~~~~~~~~
 
-While the core domain is in reset and until its initialisation ends
-(2,048 cycles after the internal reset ends, plus a few cycles),
-``lk_ready`` is low. ``lk_ready`` falls at most five ``core_clk`` edges after
-``core_rst_n`` falls (four, and one more where the first synchroniser stage
-captures late), and ``rs_valid`` is low from then on until the first
-result of a lookup accepted after the initialisation. Lookups in flight are
-dropped and produce no result.
+While the core domain is in reset and until its initialisation ends,
+``lk_ready`` is low: it rises at the 2,071st ``core_clk`` edge after
+``core_rst_n`` rises (2,048 cycles of initialisation after the internal
+reset ends). ``lk_ready`` falls at the fourth ``core_clk`` edge after
+``core_rst_n`` falls, and ``rs_valid`` is low from then on until the first
+result of a lookup accepted after the initialisation. Lookups whose result
+would come after ``lk_ready`` falls are dropped and produce no result; every
+result due before it is driven.
 Every table is cleared, class lengths and counters return to their reset
 values, and a command that was running is abandoned without a response. Both
 FIFOs are flushed: commands waiting are dropped, and responses waiting are
@@ -685,14 +834,23 @@ Reads of ``ID`` and ``STATUS`` work normally.
 Register reset
 ~~~~~~~~~~~~~~
 
-While the register domain is in reset, ``reg_pready`` is low. When the reset
+While the register domain is in reset, ``reg_pready`` is low. A transfer can
+still complete at the first three ``reg_clk`` edges after ``reg_rst_n`` falls
+(a two-stage synchroniser, then the reset register), and none completes from
+the fourth edge on. ``reg_pready`` rises at the 18th ``reg_clk`` edge after
+``reg_rst_n`` rises, where the register reset ends. When the reset
 ends, ``CMD0`` to ``CMD3`` are zero and both FIFOs are empty: commands waiting
 are dropped, and responses waiting are discarded. A command that the core had
 already started completes and changes the tables, but its response is dropped.
 Lookups are not affected at all. From the first cycle after the register reset
 ends, every access completes normally. Pushes complete with ``reg_pslverr``
 and ``STATUS`` shows flush busy until the core has acknowledged the flush,
-which takes a few tens of core and register cycles.
+which ends at most five ``reg_clk`` cycles plus four ``core_clk`` cycles after
+the register reset ends (within six register cycles at 200 MHz with
+``core_clk`` at 1.0 GHz). ``STATUS[0]`` reads 0 in a read that completes in
+the first three register cycles after the reset ends, although the core stays
+ready, because its synchroniser is cleared by the register reset; flush busy
+reads 1 then.
 
 Access after a reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -94,8 +94,8 @@ Known limits
 * The clock leaf of the flop was taken up and routed again whole. Its other
   sinks moved by -0.65 to +0.51 ps at FF.
 * A register reset before a ``STATUS`` read completes discards a set flag, and
-  a push that completes up to 30 ns after ``core_rst_n`` falls can be dropped
-  without setting it.
+  a push that completes in the push window after a core reset (Raiatea-LPM
+  interface, section Register port) can be dropped without setting it.
 * Two mutants of the update partition's draw survive, as in 1.2: the root
   clock gate's enable stuck at 1, which no port shows, and
   ``u_sequencer.found`` stuck at 1 in the stash response logic.

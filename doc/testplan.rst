@@ -7,8 +7,8 @@ Both were written from the Raiatea-LPM interface specification, not from the
 RTL. The model holds the class tables, the stashes, the class lengths, the
 defaults, the next-hop records and the counters, and it runs every command to
 its exact response, kick-out search and replay included. The hash rows of the
-RTL's hash package are the only constants that it takes from the RTL, because
-the specification names them.
+RTL's hash package are the only constants that it takes from the RTL; they
+are the values that the specification lists in section Hashing and buckets.
 
 How the bench judges the design
 -------------------------------
@@ -168,14 +168,16 @@ follows.
   found, wrote or cleared. This holds for ``INSERTED`` without moves,
   ``STASHED``, ``IN_STASH`` and ``CLEAR_SLOT``. ``INJECT_ENTRY`` carries no
   index, and a ``BAD_COMMAND`` counts as a completed command in counter 0.
-* A push that completes within 30 ns of the ``core_rst_n`` fall may be taken,
-  because the register side learns of the reset through a synchroniser. Such a
-  command must be dropped by the flush and give no response.
+* A push that completes in the push window after a core reset (Raiatea-LPM
+  interface, section Register port) may be taken, because the register side
+  learns of the reset through a synchroniser. Such a command must be dropped
+  by the flush and give no response.
 * A transfer held in its access phase through a register reset completes in
   the first cycle after it, but its data is not judged, because its setup
   phase fell in the reset.
 * With both FIFOs full the design must have taken 96 to 98 commands, since
-  the sequencer may hold a command that waits for room in the response FIFO.
+  the sequencer may hold a command that waits for room in the response FIFO;
+  a push may be refused earlier while the command FIFO is full.
 
 Cases the ports cannot show
 ---------------------------
@@ -190,8 +192,8 @@ tests it.
   the uncorrectable flag is never met.
 * The register side learns of a core reset and of the flush handshake
   through synchronisers. A shift of a few cycles in when the core enters
-  reset, or in how long the handshake takes, stays inside the 30 ns and the
-  few tens of cycles that the specification allows, so it is not judged.
+  reset, or in how long the handshake takes, stays inside the push window
+  and the flush bound that the specification gives, so it is not judged.
 * Whether the update partition's clock is gated while idle shows only in
   power, which the idle window of the workload run measures.
 
@@ -361,7 +363,9 @@ Mutants the ports cannot show
   only the initialisation and the slot timer, whose outputs are masked by the
   halt level, which takes the synchroniser output directly. ``lk_ready``,
   ``rs_valid`` and the partition resets therefore do not move, and core ready
-  in ``STATUS`` falls one core cycle later, well inside the 30 ns allowed.
+  in ``STATUS`` falls one core cycle later. Pushes are refused from the same
+  edge as before, because the flush request, which the partition reset
+  drives, does not move.
 * The update partition's "table ready seen" flag stuck at 0. It feeds only
   the enable of the partition's root clock gate, which then stays open. An
   open gate gives the registers behind it the edges of the free-running
